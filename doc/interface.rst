@@ -1,0 +1,415 @@
+Capstan-ENCAP interface
+=======================
+
+Capstan-ENCAP takes four packet streams from the packet buffer, rewrites the
+tunnel header of each packet and hands the streams to the MAC. Each lane pops
+the packet's outer header, looks its tunnel index up in the tunnel table,
+inserts a new header built from a template, and shifts the packet in behind
+it. Configuration packets on lane 0 write the table and the templates and read
+the counters. This note gives what is seen at the ports of every level, fully
+enough to verify the design from them. The numbers that the plan derives
+(floorplan, clock, power) are in the Capstan-ENCAP implementation plan.
+
+Conventions
+-----------
+
+* One clock, ``clk``, at 1.351 GHz (740 ps). Every port is sampled and driven
+  on its rising edge. "Cycle t" is the clock period that starts at edge t.
+* ``LANES`` is 4. Top vectors are flat, lane 0 in the low bits
+  (``ing_data[512*i+511:512*i]`` belongs to lane ``i``).
+* Byte ``k`` of a beat is ``data[8k+7:8k]`` and is marked by ``keep[k]``.
+  Byte 0 is the first byte on the wire. Header fields are in network byte
+  order, so a 16-bit field at offset ``p`` has its upper byte at ``p``.
+* A transfer takes place at an edge where both ``valid`` and ``ready`` are
+  high.
+
+Stream rules
+------------
+
+Every stream follows these rules at every level.
+
+* ``valid`` never waits for ``ready``. Once high it stays high, with data,
+  keep, last and meta unchanged, until the transfer.
+* Every beat but the last of a packet has all 64 keep bits set. The last beat
+  has ``last`` high and its keep bits set from bit 0 upwards, at least one.
+* ``ing_meta`` is read with the first beat of a packet only.
+* The byte count that keep marks over a packet must equal the length in its
+  metadata. A packet that breaks this rule is forwarded with its bytes as keep
+  marks them and its header fields computed from the metadata. Such packets
+  are outside what the testbench checks, and may also drop or merge with the
+  next one.
+* Each hop between registers is one valid/ready loop. The receiver is a
+  2-entry skid register whose ready is a register output. The sender uses that
+  ready in the same cycle.
+
+Ports of ``capstan_encap``
+--------------------------
+
+================  =====  ===========  =====  =========================================
+port              dir    width        edge   use
+================  =====  ===========  =====  =========================================
+``clk``           in     1            west   the clock
+``rst_n``         in     1            west   synchronous reset, active low
+``scan_en``       in     1            west   scan shift enable, 0 in function
+``scan_in``       in     SCAN_CHAINS  west   chain inputs
+``scan_out``      out    SCAN_CHAINS  west   chain outputs
+``ing_valid``     in     LANES        north  ingress beat valid
+``ing_ready``     out    LANES        north  ingress beat accepted
+``ing_data``      in     512 x LANES  north  ingress bytes
+``ing_keep``      in     64 x LANES   north  ingress byte enables
+``ing_last``      in     LANES        north  last beat of a packet
+``ing_meta``      in     64 x LANES   north  packet metadata, first beat
+``egr_valid``     out    LANES        south  egress beat valid
+``egr_ready``     in     LANES        south  egress beat accepted
+``egr_data``      out    512 x LANES  south  egress bytes
+``egr_keep``      out    64 x LANES   south  egress byte enables
+``egr_last``      out    LANES        south  last beat of a packet
+================  =====  ===========  =====  =========================================
+
+``SCAN_CHAINS`` is the sum of the chains of the top, the table and the four
+lanes (``encap_pkg``). Scan outputs are low in the RTL and carry the chains
+after scan insertion.
+
+Metadata
+--------
+
+=========  =====  =============================================
+bits       name   meaning
+=========  =====  =============================================
+9:0        index  tunnel table entry
+23:10      len    packet length in bytes, 1 to 16383
+30:24      pop    outer-header length in bytes to strip
+63:31             reserved, ignored
+=========  =====  =============================================
+
+Packet processing
+-----------------
+
+A data packet P with metadata (index, len, pop) is processed as follows, with
+A the action that the table holds for ``index`` when P's lookup reads it.
+
+1. The lane strips the first ``pop`` bytes of P. The rest is the body.
+2. The header is the first ``A.push`` bytes of template ``A.template``.
+3. The header fields are patched as given below.
+4. The egress packet is the header followed by the body. Its length is
+   ``new_len = len - pop + push``, and it leaves in
+   ``ceil(new_len / 64)`` beats.
+
+The packet is dropped, with no egress beat, if any of these holds. Each
+dropped packet pulses ``evt_drop`` of its lane once and counts once in the
+lane's drop counter.
+
+* ``pop > 96``
+* ``pop > len``
+* ``pop = len`` and ``push = 0``
+* ``A.push > 96``
+* the table reports the action uncorrectable
+
+Within a lane, packets leave in the order that they entered, less the dropped
+ones.
+
+Action
+------
+
+The table holds 1,024 actions of 120 bits, each stored with 8 check bits.
+
+=========  ==========  ==================================================
+bits       name        meaning
+=========  ==========  ==================================================
+7:0        template    template index
+14:8       push        header length in bytes, 0 to 96
+17:15      kind        tunnel kind (below)
+24:18      l3          offset of the outer IPv4 or IPv6 header
+31:25      l4          offset of the tunnel header ``T``
+55:32      vni         VXLAN network identifier
+95:56      key         GRE key in bits 31:0, or labels (label 0 in 39:20,
+                       label 1 in 19:0)
+119:96     flags       bit 0: outer L3 is IPv6; bit 1: outer L3 present;
+                       bit 2: write label 1; others reserved, ignored
+=========  ==========  ==================================================
+
+Header patching
+---------------
+
+The template supplies all 96 bytes of a header row. The lane writes the
+fields below into the row in this order: the L3 length, the tunnel fields,
+and last the IPv4 checksum, so that a later field wins where two overlap. Only
+the first ``push`` bytes of the row leave, so a field at an offset of ``push``
+or more is not seen, and one at 96 or more is not written. Lengths are 16-bit
+values taken modulo 2\ :sup:`16`.
+
+L3, when flags bit 1 is set:
+
+=============  =================  =======================================
+flags bit 0    offset             field
+=============  =================  =======================================
+0 (IPv4)       l3 + 2             total length, ``new_len - l3``
+0 (IPv4)       l3 + 10            header checksum (below)
+1 (IPv6)       l3 + 4             payload length, ``new_len - l3 - 40``
+=============  =================  =======================================
+
+Tunnel header, at ``T = A.l4``:
+
+====  ==================  ==================================================
+kind  tunnel              fields written
+====  ==================  ==================================================
+0     none                nothing
+1     VXLAN over UDP      UDP source port at T, UDP length ``new_len - T`` at
+                          T + 4, VNI (24 bits) at T + 12
+2     GRE with key        key bits 31:0 at T + 4
+3     MPLS over UDP       UDP source port at T, UDP length at T + 4,
+                          label 0 at T + 8, label 1 at T + 12
+4     MPLS over GRE       label 0 at T + 4, label 1 at T + 8
+5     MPLS over Ethernet  label 0 at T, label 1 at T + 4
+6, 7  reserved            nothing
+====  ==================  ==================================================
+
+A label is written into the upper 20 bits of its 4-byte stack entry. The
+traffic class, bottom-of-stack bit and TTL stay as the template has them.
+Label 1 is written only when flags bit 2 is set. The UDP checksum stays as the
+template has it (zero for IPv4, and zero for IPv6 tunnels as RFC 6935
+allows).
+
+The IPv4 header checksum is the one's complement of the one's complement sum
+of the ten 16-bit words at offsets ``l3`` to ``l3 + 19`` of the patched row,
+with the checksum word itself taken as zero and bytes at offsets of 96 or more
+as zero. The outer IPv4 header must have no options and lie within ``push``.
+
+The UDP source port is ``0xC000 | h[13:0]``, where ``h`` is the flow hash
+over the first 64 body bytes ``b[0]`` to ``b[63]``. Bytes past the end of the
+body count as zero. With ``w[i] = {b[2i], b[2i+1]}``,
+``h = XOR over i = 0..31 of rotl16(w[i], i mod 16)``.
+
+Configuration packets
+---------------------
+
+A packet on lane 0 whose first beat has keep bits 12 and 13 set and bytes 12
+and 13 equal to 0x88 and 0xB5 is a configuration packet. It never reaches the
+lane and gets exactly one reply. Its metadata is ignored, and only its first
+beat is read.
+
+Request and reply share one layout, 64 bytes in the reply:
+
+=========  =========================================================
+bytes      field
+=========  =========================================================
+0 to 5     destination MAC (reply: the request's source MAC)
+6 to 11    source MAC (reply: the request's destination MAC)
+12, 13     EtherType 0x88B5
+14         opcode (reply: opcode with bit 7 set)
+15         tag, returned unchanged
+16, 17     address
+18 to 33   data, 128 bits, bit 127 in the upper bit of byte 18
+34         status (reply only)
+35 to 63   zero (reply only)
+=========  =========================================================
+
+======  ==========================  ========================  =====================
+opcode  operation                   address                   data
+======  ==========================  ========================  =====================
+1       write table entry           index 0 to 1023           action in bits 119:0
+2       write template word         template * 8 + word       header bytes 16w to
+                                    (word 0 to 5)             16w + 15, byte 16w in
+                                                              bits 127:120
+3       read counter                lane * 16 + counter       reply: the value in
+                                                              bits 47:0
+4       write raw table word        index 0 to 1023           stored word, check
+                                                              bits in 127:120
+======  ==========================  ========================  =====================
+
+A write reply returns the request's data, a read reply the counter in bits
+47:0 and zero above.
+
+======  ==================  ===================================================
+status  name                cause
+======  ==================  ===================================================
+0       done
+1       bad opcode          opcode other than 1 to 4
+2       short               keep does not mark bytes 0 to 33
+3       push too long       opcode 1 with push above 96
+4       bad address         an address outside the table above
+======  ==================  ===================================================
+
+A request with a non-zero status changes nothing. The reply leaves on lane
+0's egress between two data packets, never inside one, and the order of
+replies against lane 0's data packets is free. Replies leave in the order of
+their requests.
+
+Writes
+------
+
+The decoder issues writes at least 8 cycles apart, and holds lane 0's ingress
+while a write waits. A write takes effect before its reply is sent.
+
+* A data packet accepted on any lane after the reply to a write has left
+  lane 0 sees the new word. One accepted before that may see the old or the
+  new word.
+* A table write is broadcast to all four read replicas in one cycle, so no
+  lookup ever sees a mix of two entries.
+* A template is six words, written one at a time. A packet that reads a
+  template while it is being rewritten can see old and new words. Software
+  must therefore write a new template into an unused index and then point the
+  table entry at it (make before break).
+* A template that no entry points to any more may still be read by packets
+  that looked it up earlier and are held by ``egr_ready``. It may be rewritten
+  only once counter 9 of every lane reads 1 after the table write that
+  released it.
+
+Counters
+--------
+
+Counters are 48 bits, start at zero after reset and wrap. A read returns the
+value before any event counted in the same cycle as the read, and reading
+changes nothing.
+
+=======  ===================================  ==============================
+counter  counts                               lanes
+=======  ===================================  ==============================
+0        packets accepted at ingress          every
+1        bytes accepted at ingress (keep)     every
+2        packets sent at egress               every
+3        bytes sent at egress (keep)          every
+4        dropped packets                      every
+5        lookups with a corrected action      every
+6        lookups with an uncorrectable action every
+7        configuration packets                0 only
+8        replies with a non-zero status       0 only
+9        bit 0: every lookup that the lane    every
+         issued before the last table write
+         has read its template or dropped
+=======  ===================================  ==============================
+
+Configuration packets count in lane 0's counters 0 and 1, and replies in its
+counters 2 and 3. Any other counter address gets status 4. Counter 9 is a
+status, not a count, and is 1 after reset.
+
+Table words and SEC-DED
+-----------------------
+
+A stored word has the action in bits 119:0, check bits ``c0`` to ``c6`` in
+bits 120 to 126 and ``c7`` in bit 127. The code is Hamming (127,120) extended
+by overall parity. Code positions 1 to 127 that are not powers of two hold
+action bits 0 to 119 in increasing order, and position ``2^k`` holds ``ck``.
+``ck`` is the XOR of the action bits whose position has bit ``k`` set, and
+``c7`` the XOR of all 127 other bits.
+
+On a lookup the syndrome ``s`` is the XOR of the positions of all set bits
+among the 127, and ``p`` the XOR of all 128 bits.
+
+=====================  =============  =====================================
+syndrome               status         action returned
+=====================  =============  =====================================
+s = 0, p = 0           0, clean       as stored
+p = 1                  1, corrected   with the bit at position s inverted
+                                      (none when s = 0)
+s != 0, p = 0          2, uncorrect.  as stored; the packet is dropped
+=====================  =============  =====================================
+
+A raw write stores its 128 bits unchanged, so software and the testbench can
+plant single and double errors.
+
+Reset
+-----
+
+A reset resets the whole clock domain, the packet buffer's and the MAC's
+stream logic included. ``rst_n`` must stay low for at least 32 cycles. Let
+``A`` be the first edge that samples ``rst_n`` low and ``B`` the first edge
+after it that samples it high.
+
+* ``ing_ready`` and ``egr_valid`` are low on every lane from cycle A + 3 at
+  the latest until cycle B + 3 inclusive.
+* In cycle B + 4 ``ing_ready`` is high on every lane, and a beat offered then
+  is accepted.
+* Beats in flight at the reset are discarded at both edges. The packet
+  buffer starts again at a packet boundary, and the MAC discards a frame that
+  it has not seen end.
+* Counters clear, table and templates keep their contents, and a
+  configuration packet in flight gets no reply. Contents are undefined after
+  power-up.
+
+Throughput and latency
+----------------------
+
+A lane moves one beat per cycle in each direction, 691 Gb/s, with no idle
+cycle between packets while its input keeps up. A 144-byte frame with a
+74-byte push leaves in 4 beats, so a lane carries 337.5 Mpps against the
+304.9 Mpps of 400GbE line rate at that size.
+
+Latency is counted from the edge that accepts a packet's first beat at
+``ing_*`` to the edge that transfers it at ``egr_*``. For a packet that finds
+its lane empty, with ``egr_ready`` high, it is at most 22 cycles: 19 from the
+lane's ingress register to its egress register, one in each of the top's
+retiming registers, and one to leave. A packet behind others waits for them
+in addition.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition.
+
+``encap_lane``
+
+=====================  ===  =====  ========================================
+port                   dir  width  use
+=====================  ===  =====  ========================================
+``clk``, ``rst_n``,    in   1      as at the top; ``rst_n`` is the top's
+``scan_en``                        second reset register
+``scan_in``            in   LC     chain inputs (``LANE_SCAN_CHAINS``)
+``scan_out``           out  LC     chain outputs
+``ing_*``              --   --     the stream of one lane, as at the top
+``egr_*``              --   --     the stream of one lane, as at the top
+``tbl_req_valid``      out  1      lookup request
+``tbl_req_index``      out  10     tunnel index
+``tbl_rsp_valid``      in   1      response, exactly 5 cycles after the
+                                   request at the lane's registers
+``tbl_rsp_action``     in   120    corrected action
+``tbl_rsp_status``     in   2      0 clean, 1 corrected, 2 uncorrectable
+``cfg_wr_valid``       in   1      template word write
+``cfg_wr_addr``        in   11     template * 8 + word
+``cfg_wr_data``        in   128    template word
+``cfg_hold``           in   1      leave a lookup slot empty
+``tbl_drained``        out  1      counter 9 bit 0
+``evt_drop``           out  1      one-cycle pulse for each dropped packet
+=====================  ===  =====  ========================================
+
+``tunnel_table``
+
+=====================  ===  ===========  ===================================
+port                   dir  width        use
+=====================  ===  ===========  ===================================
+``clk``, ``rst_n``,    in   1            as for the lane
+``scan_en``
+``scan_in``            in   TC           chain inputs (``TABLE_SCAN_CHAINS``)
+``scan_out``           out  TC           chain outputs
+``req_valid``          in   LANES        lookup, one per lane
+``req_index``          in   10 x LANES   tunnel index
+``rsp_valid``          out  LANES        4 cycles after the request
+``rsp_action``         out  120 x LANES  corrected action
+``rsp_status``         out  2 x LANES    as ``tbl_rsp_status``
+``cfg_wr_valid``       in   1            table write
+``cfg_wr_raw``         in   1            store ``cfg_wr_word`` unchanged
+``cfg_wr_index``       in   10           entry
+``cfg_wr_word``        in   128          action in 119:0, check bits in
+                                         127:120 for a raw write
+=====================  ===  ===========  ===================================
+
+Table write slot
+----------------
+
+The table's SRAMs are single-port, so a write takes the lookup slot of every
+replica. The top raises ``cfg_hold`` to every lane in cycle t. Each lane then
+keeps ``tbl_req_valid`` low in cycle t + 2, and the top raises the table's
+``cfg_wr_valid`` in the same cycle t + 2. The table writes the word into all
+16 SRAMs exactly in the cycle in which that empty slot reaches them. A lookup
+issued before the slot reads the old word, one issued after it the new word.
+A lookup and a write never meet in one SRAM cycle: the table's RTL asserts
+that no ``req_valid`` is high with ``cfg_wr_valid``, and the lane's RTL that
+every response arrives exactly 5 cycles after its request.
+
+Template write
+--------------
+
+A template write on the lane's ``cfg_wr_*`` bus writes one of the six SRAMs.
+It has priority over a template read, which waits one cycle. Since the
+decoder spaces writes 8 cycles apart, a packet meets at most one such wait and
+one empty lookup slot on its way through a lane.
