@@ -1,0 +1,459 @@
+Capstan-ENCAP implementation plan
+=================================
+
+Capstan-ENCAP rewrites the tunnel headers of four 400GbE egress streams on
+their way from the packet buffer to the MAC. Each lane strips up to 96 bytes
+of outer header, looks the packet's tunnel index up in a shared tunnel table,
+builds a new outer header of up to 96 bytes from a template, patches its
+fields and the outer IPv4 checksum, and shifts the packet in behind it.
+Configuration packets on lane 0 write the table and the templates and read
+the counters. The block is built in ASAP7 on one clock of 740 ps (1.351 GHz,
+which keeps the constraints in whole picoseconds against the required
+1.35 GHz), as four hardened lanes, one hardened table and a top that holds the
+port retiming, the configuration decoder and the counters. The ports, formats
+and outcomes are given in Capstan-ENCAP interface.
+
+Levels and names
+----------------
+
+=================  ====================  ==================  ========================  ===========
+module             instances             cells (estimate)    SRAMs                     utilization
+=================  ====================  ==================  ========================  ===========
+``encap_lane``     ``u_lane0`` to        60,000              6 ``fakeram_256x128``     56%
+                   ``u_lane3``
+``tunnel_table``   ``u_table``           22,000              16 ``fakeram_256x128``    62%
+``capstan_encap``  top                   26,000 of its own   none                      none
+=================  ====================  ==================  ========================  ===========
+
+The whole block is about 288,000 cells and 40 SRAMs. A lane's six SRAMs hold
+256 templates of 96 bytes, one template to a 768-bit row across the six. The
+table's sixteen form four read replicas (one per lane) of 1,024 words, each
+replica four banks of 256 words selected by index bits 9:8.
+
+* The lane count is ``LANES`` in the package ``encap_pkg`` (planned 4,
+  accepted 2 to 4). Partitions are instantiated with no parameter override,
+  so every count that depends on the lane count comes from the package.
+* Every SRAM sits behind ``sram_256x128`` and every clock gate behind
+  ``clock_gate`` (ICGx1 class, scan enable tied to ``scan_en``). Nothing is
+  asynchronous, so there are no synchronizers.
+* One clock, ``clk``, and one synchronous active-low reset, ``rst_n``. The
+  modes are ``func`` (740 ps) and ``shift`` (5 ns, ``scan_en`` high).
+* Utilization is standard-cell and macro area over the level's core area, on
+  the routed database.
+
+Lane pipeline
+-------------
+
+Every port of a partition is registered inside it. A lane is one pipeline with
+a header path and a body path that meet at the merge shifter. The cycles below
+are for the first beat of a packet that meets an idle lane with ``egr_ready``
+high.
+
+=======  ===============================================  =======================
+cycle    header path                                      body path
+=======  ===============================================  =======================
+0        ingress port register (skid, registered ready)   same register
+1        table request register (``tbl_req_*``)           pop aligner, stage 1
+2 to 5   table round trip in flight                       pop aligner, stage 2,
+                                                          flow hash, body FIFO
+6        table response register, response FIFO           body FIFO
+7        template read, once the hash is ready            body FIFO
+8        template register, loaded after every read       body FIFO
+9        field patcher (VNI, labels, UDP port, lengths)   body FIFO
+10, 11   checksum unit (two adder stages, then insert)    body FIFO
+12, 13   merge byte-shifter, header then body             merge byte-shifter
+14       egress port register (skid, uses ``egr_ready``)  same register
+=======  ===============================================  =======================
+
+* Every valid/ready hop, inside a partition and between levels, is one
+  register loop. The receiver is a 2-entry skid whose ready is a register
+  output, and the sender uses that ready directly. The top's retiming skids
+  are built the same way.
+* The flow hash needs inner bytes that may arrive several cycles after the
+  first beat, because ``ing_valid`` may have gaps and a pop of 64 bytes or
+  more needs the second and third beats. The hash therefore waits in a
+  per-packet FIFO and the template read waits for it. The wait leaves bubbles
+  in the header path and never stalls the merge, since the hash can need body
+  FIFO space that only the merge frees.
+* Template SRAM read data lasts one cycle (the model drives ``rd_out`` unknown
+  after a cycle with ``ce_in`` low). The row is therefore captured in the cycle
+  after every read, and the header path stalls behind the template register,
+  never between read and capture. A template write has priority over a
+  template read, which waits one cycle.
+* Dropped packets and their causes are listed in Capstan-ENCAP interface,
+  Packet processing.
+
+Latency budget
+--------------
+
+The lane limit is 19 cycles from the ingress port register to the egress port
+register. We plan 14 and keep the rest as follows.
+
+==========================================================  ======
+use                                                         cycles
+==========================================================  ======
+planned pipeline                                            14
+one empty lookup slot (a table write)                       1
+one template read waiting behind a template write           1
+table retiming fallback (round trip 5 to 7)                 2
+spare stage for timing                                      1
+lane limit                                                  19
+==========================================================  ======
+
+The decoder spaces configuration writes at least 8 cycles apart, so a packet
+meets at most one empty slot and one template write. Without the spacing, six
+template words back to back would delay a read by six cycles (14 + 6 = 20).
+Three cycles are left for timing, and two of them go to the table fallback if
+it is taken.
+
+At the pins the limit is 19 + 1 (top ingress skid) + 1 (top egress skid) + 1
+(to leave) = 22 cycles, and the plan gives 17. The body FIFO depth, the
+response credits and the latency assertions are derived from the package
+constants (``LANE_LATENCY_LIMIT``, ``TABLE_RTT``, ``RSP_CREDITS``), so a stage
+added later moves them together.
+
+Throughput
+----------
+
+A lane moves one 64-byte beat per cycle in each direction, 512 bits x
+1.35 GHz = 691.2 Gb/s, with no idle cycle between packets. The reference case
+is a 144-byte frame with a 74-byte IPv6 VXLAN push and no pop.
+
+* Ingress takes ceil(144 / 64) = 3 beats and egress ceil(218 / 64) = 4 beats,
+  so egress sets the rate: 1,350 MHz / 4 = 337.5 Mpps.
+* 400GbE line rate at 144 bytes, with 20 bytes of preamble and gap, is
+  400 Gb/s / ((144 + 20) x 8 bit) = 304.9 Mpps. The margin is 10.7%.
+* Above 144 bytes the margin is smallest at 183 bytes, the first frame that
+  needs 5 egress beats: 270.0 Mpps against 400 / (203 x 8) = 246.3 Mpps
+  (9.6%).
+
+The workload run measures the slowest lane's rate (figure ``lane_mpps``)
+against the goal of at least 304.88 Mpps. Result: to be measured.
+
+Table round trip
+----------------
+
+The round trip is ``TABLE_RTT`` = 5 cycles from the lane's request register
+to its response register. Its stages are the table input register, the SRAM
+read, the bank-select register, the SEC-DED correction register (the table's
+output) and the lane's response register.
+
+At the table's own ports a response leaves 4 cycles after its request. If
+flat timing shows that a lane-to-table wire does not fit one cycle, the top
+adds one retiming register each way for every lane, so that all lanes keep
+one latency. The round trip is then 7 cycles, the limit, and the lane latency
+16. The write slot moves with the request register: the top then raises the
+table's ``cfg_wr_valid`` three cycles after ``cfg_hold`` instead of two.
+
+Response credits
+----------------
+
+Lookups are issued only against free entries of the response FIFO, so
+back-pressure from ``egr_ready`` never loses a response. A credit is held for
+the 5 cycles of the round trip, one more cycle in the response FIFO before the
+template read takes the entry, and one in the registered credit return. That
+loop of ``TABLE_RTT`` + 2 = 7 cycles needs 7 credits for one lookup per cycle
+(6 credits give 6/7). We add one more so that a template read that waits a
+cycle, for its hash or behind a template write, does not also cost a lookup
+slot. ``RSP_CREDITS`` = ``TABLE_RTT`` + 3 = 8, and 10 with the fallback.
+
+Body FIFO depth
+---------------
+
+The body FIFO holds the popped packet while its header is built. Each entry
+is 512 data bits, 64 keep bits and ``last``. With back-to-back one-beat
+packets at one beat per cycle, every beat spends L cycles between the port
+registers, of which 5 are outside the FIFO (ingress register, two aligner
+stages, two merge stages). The FIFO must therefore hold L - 5 beats, plus
+spare. That is 9 entries at the planned L = 14, 11 with the table fallback
+(L = 16) and 14 at the limit (L = 19).
+
+Floorplan
+---------
+
+The outline is a 1.2:1 rectangle, fixed at RTL freeze. Data flows north to
+south through each lane, so the four lanes stand in one row, lane 0 westmost,
+below their ingress pins and above their egress pins. The table needs no edge
+pin and stands at the east end of the row, under the keep-out. These are
+first sizes, to be replaced from the first synthesis.
+
+SRAMs and core sizes
+~~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x128`` is 16.72 x 84 um (1,404.5 um\ :sup:`2`), with its pins on
+M4 along one long side and M1 to M4 blocked over the whole macro. A lane's six
+stand in two columns of three (33.4 x 252 um) along its east edge, pins facing
+west, at the height where the header path reads them. The table's sixteen
+stand in four columns of four (66.9 x 336 um), pins facing west, with replicas
+0 and 1 nearer the west edge where the buses enter. Cell areas are estimated
+from the kit's cells, 0.29 um\ :sup:`2` for a flip-flop (DFFHQNx1), about 0.11
+um\ :sup:`2` for the lane's other cells and 0.137 um\ :sup:`2` for the
+table's, which are mostly XOR trees.
+
+========================  ========================  ========================
+item                      lane                      table
+========================  ========================  ========================
+flip-flops                15,700 x 0.29 = 4,550     1,200 x 0.29 = 350
+other cells               44,300 x 0.11 = 4,870     20,800 x 0.137 = 2,850
+SRAMs                     6 x 1,404.5 = 8,430       16 x 1,404.5 = 22,470
+total (um\ :sup:`2`)      17,850                    25,670
+utilization target        56%                       62%
+core needed               31,880                    41,400
+core (um)                 85 x 375                  120 x 345
+========================  ========================  ========================
+
+The lane's body path takes the western 50 um of the lane over its full height
+and the space above and below the SRAM columns. The table's 345 um leaves
+4.5 um above and below its SRAM columns for the halos.
+
+Top regions
+~~~~~~~~~~~
+
+Each strip is sized from its contents. Track counts use M4 (0.048 um pitch)
+and M6 (0.064 um), which give 36.5 horizontal tracks per micron of height.
+
+* North strip, 20 um. It holds the ingress skids (1,284 flip-flops per lane),
+  the ingress counters, the configuration decoder near lane 0, the write
+  buses (141 wires to the lanes, 140 to the table) and the H-tree's horizontal
+  segments. At 12 um the segment above lane 0 is 66% full with cells before
+  taps, tree and repair, and the 281 bus wires take 64% of its 437 tracks. At
+  20 um the same contents are about 40% of the area and 39% of the tracks.
+* South strip, 25 um. It holds the egress skids (1,156 flip-flops per lane),
+  the reply merge, the other counters, and the action buses of lanes 0 to 2
+  (134 wires each), which run east to the table on M4 and M6. Under lane 2 the
+  402 bus wires take 44% of the strip's 911 tracks, and the cells about a
+  quarter of its area.
+* West column, 12 um. It carries the clock from its pin at mid-edge to the
+  north strip, and ``rst_n``, ``scan_en`` and the scan wires to both strips,
+  because lane 0 would otherwise own the west edge between the strips. The
+  worst cross-section carries about 370 scan wires against 770 vertical tracks
+  on M3, M5 and M7.
+* Channels, 8 um first guess and at most 12 um. They carry the clock drops on
+  M7 and the crossing from lane 3 to the table.
+
+The top can cross a partition only on M7, which is vertical, so every
+horizontal top wire runs in a strip, the west column or the region beside the
+keep-out.
+
+Die
+~~~
+
+The die is 12 + 4 x 85 + 4 x 8 + 120 = 504 um wide (west column, lanes,
+channels, table) and 20 + 375 + 25 = 420 um high (north strip, lanes, south
+strip), which is 1.2:1. Lane ``i`` stands at x = 12 + 93i, from y = 25 to 400,
+and the table at x = 384 to 504, from y = 10 to 355. The keep-out (60 x 60 um,
+x = 444 to 504, y = 360 to 420) holds the chip's thermal diode and process
+monitor, and no level puts cells, pins or M1 to M7 wires in it. It costs only
+the top of the table's column. The region beside it (x = 384 to 444) carries
+the east end of the north strip and the table's write bus down to the table's
+north edge.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=============  ==========================================================
+edge           pins
+=============  ==========================================================
+north          ``ing_*`` of each lane above that lane, lane 0 westmost
+               (643 pins over 85 um, on M5 and M7)
+south          ``egr_*`` of each lane below that lane (579 pins)
+west           ``clk`` at mid-edge, ``rst_n``, ``scan_en``, ``scan_in``
+               and ``scan_out`` (on M4 and M6)
+east           none
+=============  ==========================================================
+
+Inside a lane, the ``tbl_*`` pins sit on the lower part of its east edge, so
+that lanes 0 to 2 drop into the south strip and lane 3 crosses its channel.
+The ``ing_*`` and ``cfg_*`` pins are on the north edge, ``egr_*`` on the
+south edge, and ``clk`` at mid-height of the west edge. The table's pins for
+lanes 0 to 2 are on the lower part of its west edge, lane 3's facing lane 3.
+All lanes use one orientation, so that their pins line up with the die pins.
+Partitions route signals on M1 to M6, and the top on M1 to M7, with power
+alone on M8 and M9.
+
+Clock
+-----
+
+The clock pin is at the middle of the west edge. A hand-placed H-tree in the
+top has five taps, one on each partition's ``clk`` pin. It climbs the west
+column, runs east in the north strip and drops on M7 in the west column and
+the channels, so that each tap meets its partition at mid-height. The lanes'
+taps are symmetric about a branch point above lane 1. The table's tap is off
+that point (a straight route of about 810 um from the pin against about
+690 um for a lane), and its extra length is made up with stronger repeaters,
+so that its delay matches the lanes'. Each partition builds its own tree from
+its pin to a common insertion target, and the top's own registers hang on
+branches balanced to the partitions' registers.
+
+=======================================  =====================
+quantity at SS                           limit
+=======================================  =====================
+insertion, pin to register               650 ps
+pin to taps (our split)                  320 ps
+tap to register (our split)              300 ps
+skew, overall                            120 ps
+skew, within a partition                 60 ps
+spread of the five tap arrivals          15 ps
+=======================================  =====================
+
+* The 320 ps trunk needs wide, double-spaced wires on M6 and M7 and strong
+  repeaters no more than about 150 um apart. A trial tree on the first placed
+  design checks the split before the outline is frozen. Tap arrivals and
+  insertion: to be measured.
+* SRAM clock pins are taken off the macro tree and hung on the register tree.
+* About 150 ps of the climb is common to every path, so about 470 ps of each
+  clock path lies beyond the first branch. With 5% early and late derates a
+  hold path between partitions loses about 2 x 0.05 x 470 = 47 ps at SS, and
+  less at FF in proportion to its shorter tree. Each partition therefore keeps
+  hold margin at its port registers, about 70 ps with the 15 ps tap spread
+  and the 8 ps uncertainty. A lane has about 900 functional input port bits,
+  so this margin is the largest use of hold buffers. Their share: to be
+  measured.
+
+Power
+-----
+
+Partitions have a grid on M1 and M2 (rails), M5 and M6, and their supply pins
+are their M6 straps. The top puts its grid on M8 and M9 and joins the
+partitions' M6 pins by via stacks through M7. Its feed points model the chip's
+grid above M9.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 1.0% (7 mV at the typical 0.7 V) inside each partition and
+2.0% (14 mV) in the top.
+
+SRAM power is taken as 6 mW each: 36 mW per lane, 96 mW in the table and 240
+mW in all. The rest of each level's power comes from the workload's activity.
+The top's analysis is loaded with each partition's power (workload activity
+plus 6 mW per SRAM) at that partition's supply pins, and it fails when any
+partition has no figure. That loading is not built yet. Power of each level,
+the drops and the feed pitch that chip integration must provide: to be
+measured.
+
+Timing budgets
+--------------
+
+Port budgets at every level count from the mean clock arrival at the level's
+port registers, at each corner. That is the sign-off command's convention, and
+Capstan-ENCAP integration notes, Port timing, turns it into a requirement on
+the neighbours' clocks.
+
+Top ports
+~~~~~~~~~
+
+==============================  ==========  ==========  =======
+ports                           ``func``    ``shift``   minimum
+==============================  ==========  ==========  =======
+``ing_*`` inputs, north         370 ps      2,500 ps    0
+``egr_*`` outputs, south        300 ps      2,500 ps    0
+``ing_ready``, ``egr_ready``    370 ps      2,500 ps    0
+west edge                       370 ps      2,500 ps    0
+==============================  ==========  ==========  =======
+
+Inputs are driven by a BUFx4 and outputs carry 10 fF. An ingress pin thus
+leaves 740 - 370 - 22 = 348 ps to the top's skid register in the north strip,
+and an egress skid 740 - 300 - 22 = 418 ps to its pin. The tightest top port
+is ``egr_ready``, which fans out to the selects of a 578-bit egress skid
+within 348 ps.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is budgeted at 50% of the period (370 ps) in and out, in
+``func``, and at 50% of 5 ns in ``shift``, with minimum delays of 0. The
+figure comes from the top's longest wire, lane 0 to the table through the
+south strip, about 340 um. The estimate below takes RVT cells at SS from the
+kit's tables and the kit's resistance and capacitance per micron, with the
+wire on M4 and M6 in three segments of about 115 um.
+
+==================================================  =========
+part of the path                                    estimate
+==================================================  =========
+lane request register, clock to output              90 ps
+three BUFx4 segments (75 ps each) and wire          260 ps
+table input and setup                               55 ps
+==================================================  =========
+
+The outside of the table's input is the lane's part and the wire, about 350 ps
+against the 370 ps budget. The outside of the lane's output is the wire and
+the table's part, about 315 ps. The whole path is about 405 ps, and with the
+22 ps uncertainty and about 65 ps of derate (47 ps on the clock, 20 ps on the
+data) it leaves some 250 ps for skew between the two partitions' port
+registers. The input side has only 20 ps to spare on RVT repeaters, so faster
+repeaters are used on these wires first, and the retiming fallback is the next
+step. Flat timing with extracted parasitics is the final judge. Slack on these
+paths: to be measured.
+
+Targets
+-------
+
+==================  =========================================  ===========================
+target              limit                                      measured by
+==================  =========================================  ===========================
+setup               SS (0.63 V, 100 C), 22 ps uncertainty      sign-off timing, flat timing
+hold                SS and FF, 8 ps uncertainty                sign-off timing, flat timing
+top port delays     370 ps in (north), 300 ps out (south),     sign-off constraint check,
+                    50% of the period on the west edge         both modes
+SLVT share          at most 32% of cells at each level         our cell-mix script
+utilization         lane 56%, table 62%                        our floorplan script
+channels            at most 12 um                              our floorplan script
+clock               insertion 650 ps, skew 120 ps (60 ps in a  flat timing (our script)
+                    partition), taps within 15 ps
+hold buffers        under 7% of cell area at each level        our cell-mix script
+static IR drop      3% per rail, 6 mW per SRAM                 sign-off IR at each level,
+                                                               the top's run (not built)
+table round trip    at most 7 cycles                           lane assertion, every run
+lane latency        at most 19 cycles (22 at the pins)         lane assertion, testbench
+throughput          at least 304.88 Mpps a lane                workload run
+==================  =========================================  ===========================
+
+Sign-off counts a level's own registers and bounding box only, so our own
+scripts measure the clock and utilization targets at every level.
+
+Scan
+----
+
+Chains hold at most 300 flops and never leave their level. The chain count of
+each level is fixed at the first synthesis, because the scan ports join the
+die's west edge, which is frozen with the outline. It is set for the largest
+design that the latency headroom allows, about 1.45 times the first flop count
+(Design review, R13). A lane with 15,700 flops needs 53 chains today and
+about 22,400 flops with every spare stage and FIFO beat in use, so it gets
+ceil(1.45 x 15,700 / 300) = 76 chains. The package now holds 76 chains per
+lane, 8 for the table and 58 for the top, 370 in all (``SCAN_CHAINS``), from
+flop estimates. The first synthesis' flop counts replace them before the
+outline is frozen (to be measured). The 740 scan pins take about 140 um of the
+west edge at four M4 tracks a pin.
+
+Verification
+------------
+
+The specification and a packet-level reference model in SystemVerilog come
+before the RTL. The top-level testbench, written from the specification alone,
+checks every egress beat against the model and each packet's latency at the
+pins. Partitions are tested where they stand, by the top's bench.
+
+* Bench runs: the workload (back-to-back 144-byte frames with a 74-byte IPv6
+  VXLAN push on every lane), random ``ing_valid`` and ``egr_ready`` patterns,
+  back-to-back one-beat packets, pops of 64 to 96 bytes with ingress gaps of 0
+  to 8 cycles, back-to-back configuration packets under full traffic,
+  templates rewritten while ``egr_ready`` toggles, every drop case, planted
+  single and double errors, reset in mid-traffic at 32 cycles from a random
+  start state with a transfer in the first cycle after it, a lane held with a
+  released template (counter 9), and packets sent after a write's reply on
+  lane 0 and another lane.
+* RTL assertions: the table round trip of exactly ``TABLE_RTT`` cycles, no
+  lookup and write in one SRAM cycle, and the lane latency. A deliberate fault
+  shows each assertion firing once.
+* A scan shift simulation through every chain, and a short four-state
+  simulation in which no control output is unknown after reset.
+* Equivalence of every netlist that the flow writes with the RTL.
+* Sign-off of each partition and then the top, with the early check on every
+  level in CI.
+* Flat timing across both levels with extracted parasitics at SS and FF, for
+  setup, hold, insertion, skew, tap arrivals and cross-partition hold.
+* Our own scripts for the targets that sign-off does not measure: utilization,
+  channels, SLVT and hold-buffer shares, pin sides, keep-out, macro
+  orientation, chains and routing layers.
+* The top's IR run, loaded with every partition's power at its supply pins
+  and failing without a figure for any of them (not built yet).
