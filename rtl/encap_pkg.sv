@@ -59,15 +59,29 @@ package encap_pkg;
   localparam int LANE_LATENCY_LIMIT = 19;
   localparam int RSP_CREDITS = TABLE_RTT + 3;
 
+  // LANE PIPELINE
+  // Stages count from the lane's ingress register (stage 0) to its egress register.
+  localparam int LANE_REQUEST_STAGE = 1;                                // table request register
+  localparam int LANE_RESPONSE_STAGE = LANE_REQUEST_STAGE + TABLE_RTT;  // response register and template read
+  localparam int LANE_ROW_STAGE = LANE_RESPONSE_STAGE + 2;              // SRAM output, then template row
+  localparam int LANE_HEADER_STAGE = LANE_ROW_STAGE + 3;                // patched row, checksum window, checksum sums
+  localparam int LANE_LATENCY = LANE_HEADER_STAGE + 3;                  // merge rotate, merge combine, egress register
+  localparam int LANE_BODY_STAGE = 1;                                   // aligner output of a one-beat packet
+  localparam int LANE_BODY_DEPTH = LANE_HEADER_STAGE - LANE_BODY_STAGE + 1;
+  localparam int LANE_HEADER_SLOTS = 5;                                 // row, patched row, window, 2-entry header skid
+  localparam int LANE_INFO_BITS = 18;                                   // body length, early drop, empty body
+  localparam int LANE_HASH_BITS = 14;                                   // flow hash bits in the UDP source port
+  localparam int LANE_BEAT_BITS = DATA_BITS + KEEP_BITS + 1;            // data, keep and last of one beat
+
   // CONFIGURATION
   localparam logic [15:0] CFG_ETHERTYPE = 16'h88B5;
   localparam int CFG_WRITE_SPACING = 8;
   localparam int COUNTER_BITS = 48;
 
   // SCAN
-  localparam int LANE_SCAN_CHAINS = 76;
-  localparam int TABLE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 58;
+  localparam int LANE_SCAN_CHAINS = 93;        // 19,095 flops at the first synthesis, times 1.45, over 300
+  localparam int TABLE_SCAN_CHAINS = 6;        // 1,205 flops
+  localparam int TOP_SCAN_CHAINS = 60;         // 12,395 flops
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + TABLE_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
 endpackage
