@@ -1,0 +1,23 @@
+# PROGRAMS
+SYNTH_EXE := gatesyn
+OPENROAD_EXE := /usr/local/bin/laypnr
+IMAGE_EXE := openroad
+
+# THREADS
+# Two runs of four side by side stay within eight threads.
+THREADS ?= 4
+
+# SYNTHESIS
+# synthesize TOP,RTL,SDC,OUT,VT
+synthesize = SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_VT='$(5)' \
+  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1
+
+# LAYOUT
+# layout_script SCRIPT,LOG runs a script on the layout database tool, which is
+# also the flow's OPENROAD_EXE. The image tool reads its DEF, not its database.
+layout_script = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+image_script = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -no_init -exit $(1) > $(2) 2>&1
+
+# synth_summary DIR prints the synthesis log's result line.
+synth_summary = grep -h "FLOW-040" $(1)/synth.log
