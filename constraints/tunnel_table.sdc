@@ -1,0 +1,75 @@
+# MODE
+# Sign-off names the mode. Synthesis and layout run without a name and time the
+# functional clock with scan_en left free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode eq "shift"} {
+  set period 5000
+} else {
+  set period 740
+}
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM view is one table for every corner, so it takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# SCAN ENABLE
+# Held at 0 in function and at 1 in shift: it selects D or SI at every scan
+# flop and holds the clock gates open while the chains shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Half the period belongs to the partition, the other half to the top's wire
+# and the neighbour's register.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {0.5 * $period}]
+
+proc budget_inputs {ports} {
+  global outside half
+  set_input_delay {*}$outside -max $half $ports
+  set_input_delay {*}$outside -min 0 $ports
+}
+
+proc budget_outputs {ports} {
+  global outside half
+  set_output_delay {*}$outside -max $half $ports
+  set_output_delay {*}$outside -min 0 $ports
+}
+
+# LOOKUPS
+budget_inputs [get_ports {req_valid[*] req_index[*]}]
+budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}]
+
+# TABLE WRITES
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}]
+
+# RESET AND SCAN
+budget_inputs [get_ports {rst_n scan_en scan_in[*]}]
+# In the flow's own mode scan_en is timed at the functional clock, though both
+# sign-off modes hold it by case analysis. There it arrives at the clock edge,
+# so that its buffer tree gets the whole period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
+budget_outputs [get_ports {scan_out[*]}]

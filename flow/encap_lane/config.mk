@@ -1,0 +1,51 @@
+export PROJECT_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_HOME)/flow/scripts
+
+export DESIGN_NAME = encap_lane
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_HOME)/constraints/encap_lane.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_HOME)/build/encap_lane/synth/encap_lane.v
+
+# LIBRARIES
+# The Makefile gives ASAP7_USE_VT and DONT_USE_CELLS on the command line,
+# because the platform overwrites the dont-use list.
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Sizes are derived in runs/encap_lane_placement.rst.
+export DIE_AREA = 0 0 93.96 398.25
+export CORE_AREA = 1.08 1.08 92.88 397.17
+export LANE_SRAM_BOTTOM = 55
+export LANE_SRAM_CHANNEL = 6.48
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/encap_lane_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Before placement the stock floorplan repair sizes for wires of no length, and
+# placement removes these buffers and rebuilds them anyway.
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/encap_lane_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_SPACING = 0.072
+export GRID_M5_PITCH = 5.4
+export GRID_M5_OFFSET = 2.544
+export GRID_M6_WIDTH = 0.288
+export GRID_M6_SPACING = 0.096
+export GRID_M6_PITCH = 5.4
+export GRID_M6_OFFSET = 0.513
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/report_floorplan.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+include $(dir $(DESIGN_CONFIG))place.mk

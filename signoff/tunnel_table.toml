@@ -1,0 +1,31 @@
+include = "signoff/tunnel_table.limits.toml"
+design = "designs/tunnel_table.json"
+
+[files]
+synth = "build/tunnel_table/synth/tunnel_table.v"
+def = "build/tunnel_table/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tunnel_table.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tunnel_table.sdc"]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
