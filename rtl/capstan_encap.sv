@@ -1,4 +1,4 @@
-// Capstan-ENCAP top: port retiming, configuration decoder, reply merge, counters and the partitions.
+// Capstan-ENCAP top: port retiming, configuration decoder, stages across the die, reply merge, counters and the partitions.
 module capstan_encap
   import encap_pkg::*;
 (
@@ -29,8 +29,11 @@ module capstan_encap
   localparam int COUNT_WIDTH = $clog2(KEEP_BITS) + 1;
   localparam int REQUEST_BYTES = 34;
 
-  logic reset_n;
-  logic port_open;
+  logic [LANES-1:0] lane_reset_n;
+  logic             table_reset_n;
+  logic [LANES-1:0] north_reset_n;
+  logic [LANES-1:0] south_reset_n;
+  logic [LANES-1:0] port_open;
 
   // lane side of the retiming skids
   logic [LANES-1:0]     lane_ing_valid;
@@ -62,15 +65,44 @@ module capstan_encap
   logic [ACTION_BITS*LANES-1:0]  rsp_action;
   logic [2*LANES-1:0]            rsp_status;
 
-  // configuration
-  logic                          cfg_hold;
-  logic                          lane_wr_valid;
+  // configuration, decoder side
+  logic                          decoder_hold;
+  logic                          decoder_lane_wr;
+  logic                          decoder_table_wr;
+  logic                          decoder_wr_raw;
+  logic [TEMPLATE_ADDR_BITS-1:0] decoder_wr_addr;
+  logic [WORD_BITS-1:0]          decoder_wr_data;
+
+  logic                          decoder_reply_valid;
+  logic                          decoder_reply_ready;
+  logic [47:0]                   decoder_first_mac;
+  logic [47:0]                   decoder_second_mac;
+  logic [7:0]                    decoder_opcode;
+  logic [7:0]                    decoder_tag;
+  logic [15:0]                   decoder_address;
+  logic [WORD_BITS-1:0]          decoder_data;
+  logic [2:0]                    decoder_status;
+
+  // configuration, first write stage
+  logic                          hold_stage;
+  logic                          lane_wr_stage;
+  logic                          table_wr_stage;
+  logic                          raw_stage;
+  logic [TEMPLATE_ADDR_BITS-1:0] addr_stage;
+  logic [WORD_BITS-1:0]          data_stage;
+  logic                          stage_clk;
+
+  // configuration, partition side
+  logic [LANES-1:0]              cfg_hold;
+  logic [LANES-1:0]              lane_wr_valid;
   logic [TEMPLATE_ADDR_BITS-1:0] lane_wr_addr;
   logic [WORD_BITS-1:0]          lane_wr_data;
+  logic                          lane_wr_clk;
   logic                          table_wr_valid;
   logic                          table_wr_raw;
   logic [INDEX_BITS-1:0]         table_wr_index;
   logic [WORD_BITS-1:0]          table_wr_word;
+  logic                          table_wr_clk;
 
   logic                          reply_valid;
   logic                          reply_ready;
@@ -81,6 +113,7 @@ module capstan_encap
   logic [15:0]                   reply_address;
   logic [WORD_BITS-1:0]          reply_data;
   logic [2:0]                    reply_status;
+  logic                          reply_clk;
 
   // counters
   logic [LANES-1:0]              drained;
@@ -91,7 +124,10 @@ module capstan_encap
   logic [COUNT_WIDTH*LANES-1:0]  egress_bytes;
   logic [$clog2(LANES)-1:0]      read_lane;
   logic [3:0]                    read_counter;
+  logic [$clog2(LANES)-1:0]      read_lane_stage;
+  logic [4*LANES-1:0]            read_counter_stage;
   logic [COUNTER_BITS-1:0]       read_value;
+  logic [COUNTER_BITS-1:0]       read_result;
   logic                          config_packet;
   logic                          error_reply;
 
@@ -99,10 +135,13 @@ module capstan_encap
 
   // RESET
   top_reset u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .reset_n   (reset_n),
-    .port_open (port_open)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lane_reset_n  (lane_reset_n),
+    .table_reset_n (table_reset_n),
+    .north_reset_n (north_reset_n),
+    .south_reset_n (south_reset_n),
+    .port_open     (port_open)
   );
 
   // INGRESS RETIMING
@@ -117,7 +156,7 @@ module capstan_encap
     if (lane == 0) begin : g_config
       logic pin_config;
 
-      assign pin_open = port_open && !ingress_hold;
+      assign pin_open = port_open[lane] && !ingress_hold;
 
       // The pins arrive late, so only the byte compare is done before the
       // skid and the first-beat qualification after it.
@@ -129,7 +168,7 @@ module capstan_encap
         .WIDTH (INGRESS_BITS + 1)
       ) u_skid (
         .clk       (clk),
-        .rst_n     (reset_n),
+        .rst_n     (north_reset_n[lane]),
         .scan_en   (scan_en),
         .in_valid  (pin_valid),
         .in_ready  (pin_ready),
@@ -140,13 +179,13 @@ module capstan_encap
         .out_data  ({head_config, lane_ing_meta[lane], lane_ing_last[lane], lane_ing_keep[lane], lane_ing_data[lane]})
       );
     end else begin : g_data
-      assign pin_open = port_open;
+      assign pin_open = port_open[lane];
 
       stream_skid #(
         .WIDTH (INGRESS_BITS)
       ) u_skid (
         .clk       (clk),
-        .rst_n     (reset_n),
+        .rst_n     (north_reset_n[lane]),
         .scan_en   (scan_en),
         .in_valid  (pin_valid),
         .in_ready  (pin_ready),
@@ -163,10 +202,10 @@ module capstan_encap
 
     top_popcount u_ingress_count (
       .clk      (clk),
-      .rst_n    (reset_n),
-      .transfer (ingress_valid[lane] && ingress_ready[lane]),
-      .keep     (lane_ing_keep[lane]),
-      .last     (lane_ing_last[lane]),
+      .rst_n    (north_reset_n[lane]),
+      .transfer (pin_valid && pin_ready),
+      .keep     (ing_keep[KEEP_BITS*lane +: KEEP_BITS]),
+      .last     (ing_last[lane]),
       .bytes    (ingress_bytes[COUNT_WIDTH*lane +: COUNT_WIDTH]),
       .packet   (ingress_packet[lane])
     );
@@ -175,7 +214,7 @@ module capstan_encap
   // CONFIGURATION DECODER
   top_cfg_decoder u_cfg_decoder (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (north_reset_n[0]),
     .scan_en          (scan_en),
     .head_valid       (ingress_valid[0]),
     .head_ready       (ingress_ready[0]),
@@ -186,34 +225,151 @@ module capstan_encap
     .lane_valid       (lane_ing_valid[0]),
     .lane_ready       (lane_ing_ready[0]),
     .ingress_hold     (ingress_hold),
-    .cfg_hold         (cfg_hold),
-    .lane_wr_valid    (lane_wr_valid),
-    .lane_wr_addr     (lane_wr_addr),
-    .lane_wr_data     (lane_wr_data),
-    .table_wr_valid   (table_wr_valid),
-    .table_wr_raw     (table_wr_raw),
-    .table_wr_index   (table_wr_index),
-    .table_wr_word    (table_wr_word),
+    .cfg_hold         (decoder_hold),
+    .lane_wr_valid    (decoder_lane_wr),
+    .table_wr_valid   (decoder_table_wr),
+    .wr_raw           (decoder_wr_raw),
+    .wr_addr          (decoder_wr_addr),
+    .wr_data          (decoder_wr_data),
     .read_lane        (read_lane),
     .read_counter     (read_counter),
-    .read_value       (read_value),
+    .read_value       (read_result),
     .config_packet    (config_packet),
     .error_reply      (error_reply),
-    .reply_valid      (reply_valid),
-    .reply_ready      (reply_ready),
-    .reply_first_mac  (reply_first_mac),
-    .reply_second_mac (reply_second_mac),
-    .reply_opcode     (reply_opcode),
-    .reply_tag        (reply_tag),
-    .reply_address    (reply_address),
-    .reply_data       (reply_data),
-    .reply_status     (reply_status)
+    .reply_valid      (decoder_reply_valid),
+    .reply_ready      (decoder_reply_ready),
+    .reply_first_mac  (decoder_first_mac),
+    .reply_second_mac (decoder_second_mac),
+    .reply_opcode     (decoder_opcode),
+    .reply_tag        (decoder_tag),
+    .reply_address    (decoder_address),
+    .reply_data       (decoder_data),
+    .reply_status     (decoder_status)
   );
+
+  // WRITE STAGES
+  // The decoder stands near lane 0, and cfg_hold and the write buses cross the
+  // die to every lane and the table. All of them take the same two stages, so
+  // the table write still reaches its pins two cycles after cfg_hold reaches
+  // the lanes'. The first stage is shared and the second has a copy for each
+  // destination. Data registers load ahead of or with their valid and hold
+  // until the next write.
+  always_ff @(posedge clk) begin
+    if (!north_reset_n[0]) begin
+      hold_stage <= 1'b0;
+      lane_wr_stage <= 1'b0;
+      table_wr_stage <= 1'b0;
+    end else begin
+      hold_stage <= decoder_hold;
+      lane_wr_stage <= decoder_lane_wr;
+      table_wr_stage <= decoder_table_wr;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (decoder_hold || decoder_lane_wr),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    raw_stage <= decoder_wr_raw;
+    addr_stage <= decoder_wr_addr;
+    data_stage <= decoder_wr_data;
+  end
+
+  // cfg_hold enters each lane low on its east edge, and the template bus high.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!south_reset_n[lane]) begin
+        cfg_hold[lane] <= 1'b0;
+      end else begin
+        cfg_hold[lane] <= hold_stage;
+      end
+      if (!north_reset_n[lane]) begin
+        lane_wr_valid[lane] <= 1'b0;
+      end else begin
+        lane_wr_valid[lane] <= lane_wr_stage;
+      end
+    end
+    if (!table_reset_n) begin
+      table_wr_valid <= 1'b0;
+    end else begin
+      table_wr_valid <= table_wr_stage;
+    end
+  end
+
+  clock_gate u_lane_wr_gate (
+    .clk       (clk),
+    .enable    (lane_wr_stage),
+    .scan_en   (scan_en),
+    .gated_clk (lane_wr_clk)
+  );
+
+  always_ff @(posedge lane_wr_clk) begin
+    lane_wr_addr <= addr_stage;
+    lane_wr_data <= data_stage;
+  end
+
+  clock_gate u_table_wr_gate (
+    .clk       (clk),
+    .enable    (hold_stage),
+    .scan_en   (scan_en),
+    .gated_clk (table_wr_clk)
+  );
+
+  always_ff @(posedge table_wr_clk) begin
+    table_wr_raw <= raw_stage;
+    table_wr_index <= addr_stage[INDEX_BITS-1:0];
+    table_wr_word <= data_stage;
+  end
+
+  // REPLY STAGE
+  // One entry is enough, because the decoder sends at most one reply in the
+  // time of a request. The ready is the stage's own register.
+  assign decoder_reply_ready = !reply_valid;
+
+  always_ff @(posedge clk) begin
+    if (!south_reset_n[0]) begin
+      reply_valid <= 1'b0;
+    end else if (reply_valid) begin
+      reply_valid <= !reply_ready;
+    end else begin
+      reply_valid <= decoder_reply_valid;
+    end
+  end
+
+  clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (decoder_reply_valid && !reply_valid),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    reply_first_mac <= decoder_first_mac;
+    reply_second_mac <= decoder_second_mac;
+    reply_opcode <= decoder_opcode;
+    reply_tag <= decoder_tag;
+    reply_address <= decoder_address;
+    reply_data <= decoder_data;
+    reply_status <= decoder_status;
+  end
+
+  // COUNTER READ STAGES
+  // Address copies on their way to the banks in the south strip, and the
+  // selected value on its way back to the decoder.
+  always_ff @(posedge clk) begin
+    read_lane_stage <= read_lane;
+    read_counter_stage <= {LANES{read_counter}};
+    read_result <= read_value;
+  end
 
   // REPLY MERGE
   top_reply_merge u_reply_merge (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (south_reset_n[0]),
     .scan_en          (scan_en),
     .reply_valid      (reply_valid),
     .reply_ready      (reply_ready),
@@ -252,7 +408,7 @@ module capstan_encap
       .WIDTH (EGRESS_BITS)
     ) u_skid (
       .clk       (clk),
-      .rst_n     (reset_n),
+      .rst_n     (south_reset_n[lane]),
       .scan_en   (scan_en),
       .in_valid  (egress_valid[lane]),
       .in_ready  (egress_ready[lane]),
@@ -264,10 +420,10 @@ module capstan_encap
 
     top_popcount u_egress_count (
       .clk      (clk),
-      .rst_n    (reset_n),
-      .transfer (egress_valid[lane] && egress_ready[lane]),
-      .keep     (egress_keep[lane]),
-      .last     (egress_last[lane]),
+      .rst_n    (south_reset_n[lane]),
+      .transfer (egr_valid[lane] && egr_ready[lane]),
+      .keep     (egr_keep[KEEP_BITS*lane +: KEEP_BITS]),
+      .last     (egr_last[lane]),
       .bytes    (egress_bytes[COUNT_WIDTH*lane +: COUNT_WIDTH]),
       .packet   (egress_packet[lane])
     );
@@ -276,7 +432,7 @@ module capstan_encap
   // COUNTERS
   top_counters u_counters (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (south_reset_n),
     .ingress_packet (ingress_packet),
     .ingress_bytes  (ingress_bytes),
     .egress_packet  (egress_packet),
@@ -287,15 +443,15 @@ module capstan_encap
     .drained        (drained),
     .config_packet  (config_packet),
     .error_reply    (error_reply),
-    .read_lane      (read_lane),
-    .read_counter   (read_counter),
+    .read_lane      (read_lane_stage),
+    .read_counter   (read_counter_stage),
     .read_value     (read_value)
   );
 
   // TUNNEL TABLE
   tunnel_table u_table (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (table_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[TABLE_SCAN_BASE +: TABLE_SCAN_CHAINS]),
     .scan_out     (scan_out[TABLE_SCAN_BASE +: TABLE_SCAN_CHAINS]),
@@ -313,7 +469,7 @@ module capstan_encap
   // LANES
   encap_lane u_lane0 (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (lane_reset_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[LANE_SCAN_BASE + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[LANE_SCAN_BASE + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -333,17 +489,17 @@ module capstan_encap
     .tbl_rsp_valid  (rsp_valid[0]),
     .tbl_rsp_action (rsp_action[ACTION_BITS*0 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*0 +: 2]),
-    .cfg_wr_valid   (lane_wr_valid),
+    .cfg_wr_valid   (lane_wr_valid[0]),
     .cfg_wr_addr    (lane_wr_addr),
     .cfg_wr_data    (lane_wr_data),
-    .cfg_hold       (cfg_hold),
+    .cfg_hold       (cfg_hold[0]),
     .tbl_drained    (drained[0]),
     .evt_drop       (drop[0])
   );
 
   encap_lane u_lane1 (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (lane_reset_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[LANE_SCAN_BASE + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[LANE_SCAN_BASE + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -363,17 +519,17 @@ module capstan_encap
     .tbl_rsp_valid  (rsp_valid[1]),
     .tbl_rsp_action (rsp_action[ACTION_BITS*1 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*1 +: 2]),
-    .cfg_wr_valid   (lane_wr_valid),
+    .cfg_wr_valid   (lane_wr_valid[1]),
     .cfg_wr_addr    (lane_wr_addr),
     .cfg_wr_data    (lane_wr_data),
-    .cfg_hold       (cfg_hold),
+    .cfg_hold       (cfg_hold[1]),
     .tbl_drained    (drained[1]),
     .evt_drop       (drop[1])
   );
 
   encap_lane u_lane2 (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (lane_reset_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[LANE_SCAN_BASE + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[LANE_SCAN_BASE + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -393,17 +549,17 @@ module capstan_encap
     .tbl_rsp_valid  (rsp_valid[2]),
     .tbl_rsp_action (rsp_action[ACTION_BITS*2 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*2 +: 2]),
-    .cfg_wr_valid   (lane_wr_valid),
+    .cfg_wr_valid   (lane_wr_valid[2]),
     .cfg_wr_addr    (lane_wr_addr),
     .cfg_wr_data    (lane_wr_data),
-    .cfg_hold       (cfg_hold),
+    .cfg_hold       (cfg_hold[2]),
     .tbl_drained    (drained[2]),
     .evt_drop       (drop[2])
   );
 
   encap_lane u_lane3 (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (lane_reset_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[LANE_SCAN_BASE + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out       (scan_out[LANE_SCAN_BASE + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -423,10 +579,10 @@ module capstan_encap
     .tbl_rsp_valid  (rsp_valid[3]),
     .tbl_rsp_action (rsp_action[ACTION_BITS*3 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*3 +: 2]),
-    .cfg_wr_valid   (lane_wr_valid),
+    .cfg_wr_valid   (lane_wr_valid[3]),
     .cfg_wr_addr    (lane_wr_addr),
     .cfg_wr_data    (lane_wr_data),
-    .cfg_hold       (cfg_hold),
+    .cfg_hold       (cfg_hold[3]),
     .tbl_drained    (drained[3]),
     .evt_drop       (drop[3])
   );

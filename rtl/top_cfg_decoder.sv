@@ -2,7 +2,8 @@
 module top_cfg_decoder
   import encap_pkg::*;
 #(
-  localparam int REQUEST_BYTES = 34     // bytes 0 to 33 carry the request
+  localparam int REQUEST_BYTES = 34,    // bytes 0 to 33 carry the request
+  localparam int CHECK_CYCLES = 6       // last request beat to the counter read
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -20,12 +21,10 @@ module top_cfg_decoder
 
   output logic                          cfg_hold,
   output logic                          lane_wr_valid,
-  output logic [TEMPLATE_ADDR_BITS-1:0] lane_wr_addr,
-  output logic [WORD_BITS-1:0]          lane_wr_data,
   output logic                          table_wr_valid,
-  output logic                          table_wr_raw,
-  output logic [INDEX_BITS-1:0]         table_wr_index,
-  output logic [WORD_BITS-1:0]          table_wr_word,
+  output logic                          wr_raw,
+  output logic [TEMPLATE_ADDR_BITS-1:0] wr_addr,
+  output logic [WORD_BITS-1:0]          wr_data,
 
   output logic [$clog2(LANES)-1:0]      read_lane,
   output logic [3:0]                    read_counter,
@@ -100,7 +99,6 @@ module top_cfg_decoder
   assign head_ready = head_is_config ? (!at_start || state == IDLE) : lane_ready;
   assign head_transfer = head_valid && head_ready;
   assign capture = head_valid && at_start && head_config && state == IDLE;
-  assign config_packet = capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,8 +170,9 @@ module top_cfg_decoder
   end
 
   // SEQUENCE
-  // CHECK lasts two cycles, so that the byte count of the request itself has
-  // reached lane 0's ingress counter before a read samples it.
+  // CHECK lasts until the last beat of the request has reached lane 0's
+  // ingress counters (four cycles) and come back through the read pipeline
+  // (three cycles), so that a read includes the request itself.
   always_comb begin
     next_state = state;
     case (state)
@@ -188,7 +187,7 @@ module top_cfg_decoder
         end
       end
       CHECK: begin
-        if (wait_count == 4'd1) begin
+        if (wait_count == 4'(CHECK_CYCLES - 1)) begin
           next_state = EXECUTE;
         end
       end
@@ -226,7 +225,16 @@ module top_cfg_decoder
     end
   end
 
-  assign error_reply = state == EXECUTE && status != STATUS_DONE;
+  // COUNTER EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_packet <= 1'b0;
+      error_reply <= 1'b0;
+    end else begin
+      config_packet <= capture;
+      error_reply <= state == EXECUTE && status != STATUS_DONE;
+    end
+  end
 
   // WRITES
   always_ff @(posedge clk) begin
@@ -243,11 +251,9 @@ module top_cfg_decoder
     end
   end
 
-  assign lane_wr_addr = request_address[TEMPLATE_ADDR_BITS-1:0];
-  assign lane_wr_data = request_data;
-  assign table_wr_raw = raw_op;
-  assign table_wr_index = request_address[INDEX_BITS-1:0];
-  assign table_wr_word = request_data;
+  assign wr_raw = raw_op;
+  assign wr_addr = request_address[TEMPLATE_ADDR_BITS-1:0];
+  assign wr_data = request_data;
 
   // COUNTER READ
   assign read_lane = request_address[4 +: $clog2(LANES)];
