@@ -43,26 +43,41 @@ set_load 10 [all_outputs]
 # and the neighbour's register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set half [expr {0.5 * $period}]
+# The lookup, response and write buses run up to 340 um across the top
+# (lane 0 to the table), so the partition keeps only a quarter of the period
+# at those pins. Each end is a register.
+set bus_share 0.25
 
-proc budget_inputs {ports} {
-  global outside half
-  set_input_delay {*}$outside -max $half $ports
-  set_input_delay {*}$outside -min 0 $ports
+# Inputs keep 40 ps of hold in hand for the clock paths that only the top
+# sees: 5% OCV on the 170 ps of trunk beyond the common climb on each side,
+# the 15 ps spread of the tap arrivals, and the 5 ps by which flat timing
+# reads hold worse than the partition alone. The long buses keep none,
+# because their 340 um of wire in the top holds far more than that, and a
+# quarter of the period leaves no room for hold cells at SS.
+set input_hold_margin 40
+set bus_hold_margin 0
+
+proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
+  global outside period input_hold_margin
+  if {$hold_margin eq ""} {
+    set hold_margin $input_hold_margin
+  }
+  set_input_delay {*}$outside -max [expr {(1.0 - $inside) * $period}] $ports
+  set_input_delay {*}$outside -min [expr {-$hold_margin}] $ports
 }
 
-proc budget_outputs {ports} {
-  global outside half
-  set_output_delay {*}$outside -max $half $ports
+proc budget_outputs {ports {inside 0.5}} {
+  global outside period
+  set_output_delay {*}$outside -max [expr {(1.0 - $inside) * $period}] $ports
   set_output_delay {*}$outside -min 0 $ports
 }
 
 # LOOKUPS
-budget_inputs [get_ports {req_valid[*] req_index[*]}]
-budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}]
+budget_inputs [get_ports {req_valid[*] req_index[*]}] $bus_share $bus_hold_margin
+budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}] $bus_share
 
 # TABLE WRITES
-budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}]
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}] $bus_share $bus_hold_margin
 
 # RESET AND SCAN
 budget_inputs [get_ports {rst_n scan_en scan_in[*]}]

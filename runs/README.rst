@@ -31,6 +31,19 @@ table-5  tunnel_table  synthesis   +2      0       --       --        --   858  
 table-5  tunnel_table  placement   +38.4   0       +1.7     --        --   1,180   8,392
 lane-5   encap_lane    synthesis   +1      0       --       --        --   8,858   52,458
 lane-5   encap_lane    placement   -12.8   -16.9   +5.4     --        --   10,743  58,525
+top-1    top           synthesis   -6      --      --       --        --   5,460   35,950
+top-2    top           placement   -452.2  -2.3e6  +6.2     --        --   7,644   49,365
+top-3    top           placement   -485.8  -1.2e5  +6.3     2,309     --   7,585   49,908
+top-4    top           placement   -249.1  -44385  +6.3     339       --   7,546   49,791
+top-5    top           placement   -460.3  -55706  +6.1     25,676    --   7,570   50,091
+top-6    top           placement   --      --      --       --        --   --      --
+top-7    top           placement   --      --      --       --        --   --      --
+top-8    top           synthesis   -3      --      --       --        --   5,972   40,221
+top-8    top           placement   -186.4  -7506   +4.1     532       --   8,049   53,581
+top-9    top           placement   -399.1  -54641  +5.4     --        --   8,051   53,458
+top-10   top           placement   -229.2  -18888  +5.5     --        --   8,068   53,656
+top-11   top           synthesis   +1      --      --       --        --   5,902   38,936
+top-11   top           placement   -177.8  -7084   +4.0     1,859     --   8,069   53,046
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -46,3 +59,9 @@ Records
   placement (lane-2, lane-3 with the M5 straps centred, lane-4 on the lane
   RTL with its new head FIFO, lane-5 on the committed RTL with 93 scan
   chains), with ``encap_lane_place.png`` of lane-5.
+* ``capstan_encap_floorplan.rst`` and ``capstan_encap_placement.rst``: the
+  top (``make top``, rows top-1 to top-11), its die, strips, channels, pins and
+  grid, the floorplan check, and the placements with the paths that need
+  registers in the top's RTL. Its overflow is from a trial global route of
+  the placed top, and top-6 and top-7 were stopped in global placement.
+  ``doc/capstan_encap_place.png`` shows top-11.

@@ -3,7 +3,8 @@ design = "designs/encap_lane.json"
 
 [files]
 synth = "build/encap_lane/synth/encap_lane.v"
-def = "build/encap_lane/place.def"
+def = "build/encap_lane/final.def"
+gds = "build/encap_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,4 +29,4 @@ name = "fakeram_256x128"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched by location after global placement"

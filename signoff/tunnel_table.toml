@@ -3,7 +3,8 @@ design = "designs/tunnel_table.json"
 
 [files]
 synth = "build/tunnel_table/synth/tunnel_table.v"
-def = "build/tunnel_table/place.def"
+def = "build/tunnel_table/final.def"
+gds = "build/tunnel_table/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,4 +29,4 @@ name = "fakeram_256x128"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched by location after global placement"

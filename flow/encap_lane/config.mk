@@ -48,4 +48,14 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/report_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# REPORTS
+# The stages write their own summaries (flow/scripts/layout_summary.tcl), and
+# the supply drop is estimated by flow/scripts/ir_estimate.tcl with the SRAMs'
+# power, so the stock metrics and drop analysis are left out.
+export SKIP_REPORT_METRICS = 1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 include $(dir $(DESIGN_CONFIG))place.mk
+include $(dir $(DESIGN_CONFIG))cts.mk
+include $(dir $(DESIGN_CONFIG))route.mk

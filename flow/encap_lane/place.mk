@@ -1,5 +1,9 @@
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+# Chains are stitched by location once the cells have their global places,
+# before the placement repair buffers the scan nets.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_PARAMETER = LANE_SCAN_CHAINS
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl

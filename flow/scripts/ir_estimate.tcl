@@ -24,5 +24,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 report_power
-analyze_power_grid -net VDD -fed_at_ports -voltage_file $::env(LAYOUT_REPORTS)/ir_vdd.csv
-analyze_power_grid -net VSS -fed_at_ports -voltage_file $::env(LAYOUT_REPORTS)/ir_vss.csv
+analyze_power_grid -net VDD -fed_at_ports -voltage_file $::env(LAYOUT_REPORTS)ir_vdd.csv
+analyze_power_grid -net VSS -fed_at_ports -voltage_file $::env(LAYOUT_REPORTS)ir_vss.csv

@@ -14,6 +14,8 @@ proc layout_summary {stage} {
   set flops 0
   set scan_flops 0
   set clock_gates 0
+  set hold_buffers 0
+  set hold_area 0.0
   set flavour_count [dict create L 0 R 0 SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -42,6 +44,10 @@ proc layout_summary {stage} {
     if {[string match ICG* $name]} {
       incr clock_gates
     }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
       dict incr flavour_count $flavour
     }
@@ -61,6 +67,8 @@ proc layout_summary {stage} {
   puts $file [format "flops                %d" $flops]
   puts $file [format "scan_flops           %d" $scan_flops]
   puts $file [format "clock_gates          %d" $clock_gates]
+  puts $file [format "hold_buffers         %d (%.1f um2, %.2f%% of cell area)" $hold_buffers $hold_area \
+    [expr {100 * $hold_area / $cell_area}]]
   foreach flavour {L R SL} {
     puts $file [format "cells_%-14s %d (%.1f%%)" ${flavour}VT [dict get $flavour_count $flavour] \
       [expr {$cells ? 100.0 * [dict get $flavour_count $flavour] / $cells : 0}]]
@@ -70,6 +78,16 @@ proc layout_summary {stage} {
   puts $file [format "hold_wns_ps          %.1f" [sta::worst_slack -min]]
   puts $file [format "hold_tns_ps          %.1f" [sta::total_negative_slack -min]]
   close $file
+  if {$stage ne "floorplan" && $stage ne "place"} {
+    set clock_file [open $::env(REPORTS_DIR)/clock_$stage.rpt w]
+    foreach scene {slow fast} {
+      with_output_to_variable latency { report_clock_latency -scenes $scene -digits 1 }
+      with_output_to_variable setup_skew { report_clock_skew -scenes $scene -digits 1 }
+      with_output_to_variable hold_skew { report_clock_skew -hold -scenes $scene -digits 1 }
+      puts $clock_file "scene $scene\n$latency\n$setup_skew\n$hold_skew"
+    }
+    close $clock_file
+  }
   report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $::env(REPORTS_DIR)/paths_$stage.rpt
   report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \

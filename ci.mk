@@ -1,0 +1,58 @@
+# CONTINUOUS INTEGRATION
+# Every landing runs the function checks of each level, the flow at full size
+# as far as it goes, the early constraint checks on each placed layout, the
+# floorplan check, the legality gate of each level's last stage and the
+# project's own verification.
+
+CI_OUT := build/ci
+CI_LEVELS := encap_lane tunnel_table capstan_encap
+
+# Last stage that the flow reaches at each level, and whether it is routed.
+CI_LAST_encap_lane := place
+CI_LAST_tunnel_table := place
+CI_LAST_capstan_encap := place
+CI_ROUTED_encap_lane :=
+CI_ROUTED_tunnel_table :=
+CI_ROUTED_capstan_encap :=
+
+.PHONY: ci ci-function ci-flow ci-early ci-gate
+ci: ci-function ci-flow ci-early ci-gate ci-own
+
+# FUNCTION
+ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
+
+ci-function-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*.function
+
+# FLOW
+ci-flow:
+	$(MAKE) --no-print-directory lane-place table-place
+	$(MAKE) --no-print-directory top
+
+# EARLY CONSTRAINT CHECKS
+ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))
+
+ci-early-%: ci-flow
+	signoff run signoff/$*.toml --early build/$*/place.def --out $(CI_OUT)/$*.early
+
+# LEGALITY GATE
+ci-gate: $(foreach level,$(CI_LEVELS),ci-gate-$(level))
+
+ci-gate-%: ci-flow
+	@mkdir -p $(CI_OUT)
+	LAYOUT_DB=build/$*/$(CI_LAST_$*).odb LAYOUT_GATE=$(CI_OUT)/$*.gate \
+	  $(call layout_script,flow/scripts/report_gate.tcl,$(CI_OUT)/$*.gate.log)
+	python3 scripts/flow_gate.py $* --gate $(CI_OUT)/$*.gate \
+	  --summary build/$*/summary_$(CI_LAST_$*).rpt $(if $(CI_ROUTED_$*),--routed)
+
+# OWN CHECKS
+# A failing check stops the landing unless signoff/pending lists its target
+# name as a key, with the figure and the cause.
+CI_OWN_CHECKS := floorplan-check four-state equiv-lane equiv-table equiv-top \
+  scan-shift-lane scan-shift-table scan-shift-top
+
+ci-own: $(foreach check,$(CI_OWN_CHECKS),ci-own-$(check))
+
+ci-own-%: ci-flow
+	$(MAKE) --no-print-directory $* || { grep -q "^$* " signoff/pending && echo "$*: failed, listed in signoff/pending"; }

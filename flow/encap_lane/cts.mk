@@ -1,0 +1,12 @@
+# CLOCK TREE
+# SDC_FILE is unset in the tree step, and the constraints are read again
+# there once the tree stands.
+export LEVEL_SDC = $(PROJECT_HOME)/constraints/encap_lane.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# REPAIR
+# Hold is repaired at the slow and the fast corner with a margin for the
+# difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 10

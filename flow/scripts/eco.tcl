@@ -1,0 +1,45 @@
+# ROUTED REPAIR
+# The last setup and hold misses are mended on the routed database against
+# extracted wires. The cells are those of the flow, and the new ones are
+# placed, routed and filled again.
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT BUFFERS
+# Sign-off wants a buffer between each switching port and the logic. Setup
+# repair may have taken one out, so any input whose net reaches logic gets
+# its buffer back here, ahead of the repair that routes it.
+remove_fillers
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster]}]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[lindex $loads 0] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+  utl::info FLW 906 "Port buffer put back on [$bterm getName]."
+}
+
+source $::env(ECO_REPAIR)
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+source $::env(FLOW_SCRIPTS)/layout_summary.tcl
+layout_summary eco
+write_db $::env(ECO_DB_OUT)

@@ -1,0 +1,27 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and thin M5 straps feed the top's own rows, and M8 and M9 carry the
+# supply over the whole die. M9 is the top's pin layer.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Stacked cuts at pdngen's default pitch stand closer than the deck allows on
+# V6 and V8, so every stack through them is cut at 0.114 um.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's supply pins are its M6 straps, joined to the M9 straps above
+# them by via stacks through M7 and M8.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {encap_lane tunnel_table}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
