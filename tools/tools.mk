@@ -7,6 +7,18 @@ IMAGE_EXE := openroad
 # Two runs of four side by side stay within eight threads.
 THREADS ?= 4
 
+# LAYOUT OPTIONS
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# its leaves aim at 37.5 ps of slew unless -max_slew says otherwise. At 55 ps
+# (SS) the lane's tree is two levels shallower, and the slew stays near 40 ps
+# at TT, under the 60 ps that sign-off allows.
+LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 40 -max_slew 55'
+
+# The routed repair hook of the ECO stage, and the hold slack that it aims at
+# on extracted wires.
+ECO_REPAIR := tools/route_repair.tcl
+ECO_HOLD_MARGIN := 5
+
 # SYNTHESIS
 # synthesize TOP,RTL,SDC,OUT,VT
 synthesize = SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_VT='$(5)' \
