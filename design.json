@@ -68,7 +68,9 @@
   "spec": "doc/interface.rst",
   "model": "model/encap_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "encap_lane",
+    "tunnel_table"
   ],
   "platform": "asap7",
   "flow": {

@@ -44,6 +44,8 @@ top-9    top           placement   -399.1  -54641  +5.4     --        --   8,051
 top-10   top           placement   -229.2  -18888  +5.5     --        --   8,068   53,656
 top-11   top           synthesis   +1      --      --       --        --   5,902   38,936
 top-11   top           placement   -177.8  -7084   +4.0     1,859     --   8,069   53,046
+lane-6   encap_lane    clock tree  -107.8  -23947  -24.8    --        --   12,001  75,415
+table-6  tunnel_table  clock tree  -99.4   -31863  -9.4     --        --   1,232   9,192
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
