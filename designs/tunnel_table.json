@@ -51,7 +51,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gaps",
+      "+test=one_beat",
+      "+test=config",
+      "+test=ecc",
+      "+test=drops",
+      "+test=reset",
+      "+test=drain",
+      "+test=order",
+      "+test=kinds"
     ],
     "instance": "dut.u_table"
   },
