@@ -149,4 +149,7 @@ foreach net [$block getNets] {
   }
 }
 
+# The new scan output buffers need their supply pins joined.
+global_connect
+
 utl::info FLW 902 "Scan: $stitched flops stitched into $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]."
