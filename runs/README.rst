@@ -46,10 +46,17 @@ top-11   top           synthesis   +1      --      --       --        --   5,902
 top-11   top           placement   -177.8  -7084   +4.0     1,859     --   8,069   53,046
 lane-6   encap_lane    clock tree  -107.8  -23947  -24.8    --        --   12,001  75,415
 table-6  tunnel_table  clock tree  -99.4   -31863  -9.4     --        --   1,232   9,192
+ci-1     encap_lane    placement   -53.3   --      --       --        --   --      --
+ci-1     tunnel_table  placement   -50.2   --      --       --        --   --      --
+ci-1     top           placement   -82.4   --      --       --        --   --      --
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
 -------
+
+* ci-1 is the CI run of the integration commit on a clean clone: partition
+  bus ports keep a quarter of the period inside the partition, counters count
+  at the pins. Only WNS was read from its gate reports.
 
 * ``synthesis_trial.rst``: first synthesis of the table and the lane (table-1,
   lane-1), cell and flop counts, scan chain counts, worst paths.
