@@ -54,7 +54,7 @@ ci-1     top           placement   -82.4   --      --       --        --   --   
 Records
 -------
 
-* ci-1 is the CI run of the integration commit on a clean clone: partition
+* ci-1 is the CI run of commit 96ef567 on a clean clone: partition
   bus ports keep a quarter of the period inside the partition, counters count
   at the pins. Only WNS was read from its gate reports.
 
