@@ -10,8 +10,11 @@ WNS and TNS are setup slacks at the slow corner (SS, 0.63 V, 100 C), hold the
 worst hold slack at the slow and fast corners. Up to placement all three are
 taken with ideal clocks, 22 ps setup and 8 ps hold uncertainty and 5% derates
 on cells and nets (10% on the SRAMs). A synthesis row gives the estimate of
-the synthesis itself. Overflow and DRC come from global and detailed routing,
-which no run has reached yet. Area is the standard-cell area without taps,
+the synthesis itself. From the clock tree on the clocks are propagated, and
+a route row is read after global routing with its estimates, a final row on
+the extracted database and a sign-off row from the sign-off command. Overflow
+counts the global route's edges short of tracks, DRC the router's violations
+and the kit deck's markers. Area is the standard-cell area without taps,
 cells the standard cells without taps.
 
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
@@ -49,6 +52,23 @@ table-6  tunnel_table  clock tree  -99.4   -31863  -9.4     --        --   1,232
 ci-1     encap_lane    placement   -53.3   --      --       --        --   --      --
 ci-1     tunnel_table  placement   -50.2   --      --       --        --   --      --
 ci-1     top           placement   -82.4   --      --       --        --   --      --
+lane-7   encap_lane    placement   -53.3   -66.8   +0.6     --        --   10,837  59,921
+lane-7   encap_lane    clock tree  -92.2   -5006   +1.3     --        --   11,391  67,199
+lane-7   encap_lane    route       -91.4   -5549   +1.1     0         0    11,612  70,450
+lane-7   encap_lane    final       -53.7   -4975   +2.2     --        0    11,612  70,450
+lane-7   encap_lane    sign-off    -52.2   -4892   +1.4     --        0    11,612  70,450
+table-7  tunnel_table  placement   -50.2   -3673   +1.2     --        --   1,178   8,708
+table-7  tunnel_table  clock tree  -73.3   -13213  +1.0     --        --   1,232   9,192
+table-7  tunnel_table  route       -104.3  -7749   +1.4     0         0    1,339   9,637
+table-7  tunnel_table  final       -78.0   -6206   -7.0     --        0    1,339   9,637
+table-8  tunnel_table  final       -77.8   -4408   +4.4     --        0    1,358   9,723
+table-8  tunnel_table  sign-off    -68.6   -379    +0.2     --        0    1,358   9,723
+lane-8   encap_lane    final       -53.7   -4989   +2.2     --        0    11,732  72,518
+lane-8   encap_lane    sign-off    -51.9   -4871   +1.2     --        0    11,732  72,518
+lane-9   encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
+lane-9   encap_lane    sign-off    -52.2   -4928   +1.4     --        0    11,612  70,451
+table-9  tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
+table-9  tunnel_table  sign-off    -68.6   -366    +0.3     --        0    1,358   9,723
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -58,6 +78,9 @@ Records
   bus ports keep a quarter of the period inside the partition, counters count
   at the pins. Only WNS was read from its gate reports.
 
+* ``partition_routing.rst``: scan stitching, clock tree, routing, routed
+  repair, views and sign-off of both partitions (lane-6 to lane-8, table-6 to
+  table-8).
 * ``synthesis_trial.rst``: first synthesis of the table and the lane (table-1,
   lane-1), cell and flop counts, scan chain counts, worst paths.
 * ``tunnel_table_placement.rst``: the table's size, pins, SRAM columns and
