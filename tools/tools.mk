@@ -14,10 +14,12 @@ THREADS ?= 4
 # at TT, under the 60 ps that sign-off allows.
 LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 40 -max_slew 55'
 
-# The routed repair hook of the ECO stage, and the hold slack that it aims at
-# on extracted wires.
+# The routed repair hook of the ECO stage, and the hold slack (ps) that it
+# aims at on extracted wires. The lane aims at none, because its 5 ps cost
+# 2,067 hold cells and took them over 7% of the cell area.
 ECO_REPAIR := tools/route_repair.tcl
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN_encap_lane := 0
+ECO_HOLD_MARGIN_tunnel_table := 5
 
 # SYNTHESIS
 # synthesize TOP,RTL,SDC,OUT,VT
