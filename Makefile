@@ -52,7 +52,7 @@ SCAN_CHAINS_tunnel_table := TABLE_SCAN_CHAINS
 
 # ir_estimate LEVEL,STAGE estimates the static supply drop of build/LEVEL/STAGE.odb.
 ir_estimate = LAYOUT_DB=build/$(1)/$(2).odb LAYOUT_SDC=constraints/$(1).sdc LAYOUT_REPORTS=build/$(1)/$(2)_ \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/scripts/ir_estimate.tcl,build/$(1)/$(2)_ir.log)
+  LAYOUT_LIBS='$(call cell_libs,TT)' PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/scripts/ir_estimate.tcl,build/$(1)/$(2)_ir.log)
 
 # cell_libs CORNER lists the cell views of the flavours in VT at one corner, as
 # the platform names them, and the SRAM view.
@@ -150,13 +150,13 @@ build/$(1)/route.odb: build/$(1)/grt.odb
 # The routed database takes the last timing repair on extracted wires, and
 # the stock final steps go on from its result.
 build/$(1)/eco.stamp: build/$(1)/grt.stamp FORCE
-	$$(call stamp,$$@,$$< constraints/$(1).sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$@,$$< constraints/$(1).sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp build/$(1)/route.odb
 	$$(call timed,$(1),eco,ECO_DB_IN=build/$(1)/route.odb ECO_DB_OUT=$$@ LEVEL_SDC=constraints/$(1).sdc \
 	  ECO_SLOW_LIBS='$$(call cell_libs,SS)' ECO_FAST_LIBS='$$(call cell_libs,FF)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPORTS_DIR=build/$(1) FLOW_SCRIPTS=flow/scripts \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) REPORTS_DIR=build/$(1) FLOW_SCRIPTS=flow/scripts \
 	  $$(call layout_script,flow/scripts/eco.tcl,build/$(1)/eco.log))
 	cp $$@ $(call results,$(1))/5_route.odb
 
@@ -181,8 +181,8 @@ build/$(1)/final.def: build/$(1)/final.stamp build/$(1)/eco.odb
 build/$(1)/views/$(1).lef: build/$(1)/final.def $(VIEW_SCRIPTS) constraints/$(1).sdc
 	@mkdir -p build/$(1)/views
 	$$(foreach corner,$(VIEW_CORNERS),VIEW_DB=build/$(1)/final.odb VIEW_SPEF=build/$(1)/final.spef VIEW_SDC=constraints/$(1).sdc \
-	  VIEW_CORNER=$$(corner) VIEW_LIB=build/$(1)/views/$(1)_$$(corner).lib VIEW_OUT_SDC=build/$(1)/views/$(1)_views.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VT='$(VT)' SIGNOFF_MODE=func \
+	  VIEW_LIBS='$$(call cell_libs,$$(corner))' VIEW_LIB=build/$(1)/views/$(1)_$$(corner).lib \
+	  VIEW_OUT_SDC=build/$(1)/views/$(1)_views.sdc SIGNOFF_MODE=func \
 	  $$(call layout_script,flow/scripts/views.tcl,build/$(1)/views/$(1)_$$(corner).log) &&) true
 	cp build/$(1)/final.v build/$(1)/views/$(1).v
 	cp build/$(1)/final.spef build/$(1)/views/$(1).spef

@@ -21,21 +21,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair may have taken one out, so any input whose net reaches logic gets
 # its buffer back here, ahead of the repair that routes it.
 remove_fillers
+global_route -start_incremental
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster]}]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[lindex $loads 0] getName]]} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
   utl::info FLW 906 "Port buffer put back on [$bterm getName]."
 }
+detailed_placement
+global_route -end_incremental
 
 source $::env(ECO_REPAIR)
+detailed_route
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -4,12 +4,9 @@
 # 6 mW, fed at the M6 straps as the top feeds them. Sign-off judges the drop
 # with the workload's activity instead.
 set platform $::env(PLATFORM_DIR)
-foreach flavour {RVT LVT SLVT} {
-  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_TT_nldm_*] {
-    read_liberty $file
-  }
+foreach library $::env(LAYOUT_LIBS) {
+  read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(LAYOUT_DB)
 read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl

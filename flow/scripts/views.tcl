@@ -1,12 +1,7 @@
 # TIMING VIEW OF ONE CORNER
-set platform $::env(PLATFORM_DIR)
-set corner $::env(VIEW_CORNER)
-foreach flavour $::env(VT) {
-  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_*] {
-    read_liberty $file
-  }
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_DB)
 
 # The view is written from the partition's own constraints less its port
