@@ -8,11 +8,11 @@ CI_OUT := build/ci
 CI_LEVELS := encap_lane tunnel_table capstan_encap
 
 # Last stage that the flow reaches at each level, and whether it is routed.
-CI_LAST_encap_lane := place
-CI_LAST_tunnel_table := place
+CI_LAST_encap_lane := final
+CI_LAST_tunnel_table := final
 CI_LAST_capstan_encap := place
-CI_ROUTED_encap_lane :=
-CI_ROUTED_tunnel_table :=
+CI_ROUTED_encap_lane := 1
+CI_ROUTED_tunnel_table := 1
 CI_ROUTED_capstan_encap :=
 
 .PHONY: ci ci-function ci-flow ci-early ci-gate
@@ -27,7 +27,7 @@ ci-function-%:
 
 # FLOW
 ci-flow:
-	$(MAKE) --no-print-directory lane-place table-place
+	$(MAKE) --no-print-directory lane table
 	$(MAKE) --no-print-directory top
 
 # EARLY CONSTRAINT CHECKS
@@ -44,7 +44,7 @@ ci-gate-%: ci-flow
 	LAYOUT_DB=build/$*/$(CI_LAST_$*).odb LAYOUT_GATE=$(CI_OUT)/$*.gate \
 	  $(call layout_script,flow/scripts/report_gate.tcl,$(CI_OUT)/$*.gate.log)
 	python3 scripts/flow_gate.py $* --gate $(CI_OUT)/$*.gate \
-	  --summary build/$*/summary_$(CI_LAST_$*).rpt $(if $(CI_ROUTED_$*),--routed)
+	  --summary build/$*/summary_$(CI_LAST_$*).rpt $(if $(CI_ROUTED_$*),--routed --drc build/$*/eco_drc.rpt)
 
 # OWN CHECKS
 # A failing check stops the landing unless signoff/pending lists its target
@@ -56,3 +56,8 @@ ci-own: $(foreach check,$(CI_OWN_CHECKS),ci-own-$(check))
 
 ci-own-%: ci-flow
 	$(MAKE) --no-print-directory $* || { grep -q "^$* " signoff/pending && echo "$*: failed, listed in signoff/pending"; }
+
+# The gate must fail on a router report with one violation.
+flow-gate-fault: ci-gate-encap_lane
+	! python3 scripts/flow_gate.py encap_lane --gate $(CI_OUT)/encap_lane.gate \
+	  --summary build/encap_lane/summary_final.rpt --routed --drc tests/cases/router_drc_short.rpt

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--gate", required=True, help="figures of the layout script")
     parser.add_argument("--summary", required=True, help="summary report of the stage")
     parser.add_argument("--routed", action="store_true", help="the stage must be routed")
+    parser.add_argument("--drc", help="the router's violation report of the last detailed route")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -71,6 +72,12 @@ def main():
         judge(key, value != 0, f"{key} = {value}")
     if args.routed:
         judge("routed", gate["routed"] != "1", "the layout carries no signal wire")
+        if not args.drc or not pathlib.Path(args.drc).exists():
+            print(f"FLOW GATE FAIL {args.level}: the router's violation report {args.drc} is missing")
+            return 1
+        violations = sum(1 for line in pathlib.Path(args.drc).read_text().splitlines()
+                         if line.startswith("violation type:"))
+        judge("router_drc", violations != 0, f"router_drc = {violations}")
     for key in SLACK_KEYS:
         value = float(summary[key])
         judge(key, value < 0, f"{key} = {value}")

@@ -42,7 +42,7 @@ detailed_placement
 global_route -end_incremental
 
 source $::env(ECO_REPAIR)
-detailed_route
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
