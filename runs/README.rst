@@ -69,6 +69,9 @@ lane-9   encap_lane    final       -53.7   -4987   +2.2     --        0    11,61
 lane-9   encap_lane    sign-off    -52.2   -4928   +1.4     --        0    11,612  70,451
 table-9  tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
 table-9  tunnel_table  sign-off    -68.6   -366    +0.3     --        0    1,358   9,723
+ci-2     encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
+ci-2     tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
+ci-2     top           placement   -82.4   -2502   +6.1     --        --   8,306   54,797
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -77,6 +80,10 @@ Records
 * ci-1 is the CI run of commit 96ef567 on a clean clone: partition
   bus ports keep a quarter of the period inside the partition, counters count
   at the pins. Only WNS was read from its gate reports.
+* ci-2 is the CI run of commit 7b13d95 on a clean clone, the first with the
+  partitions taken through detailed routing, the routed repair and views
+  (1,389 s in all). Its routed partitions equal lane-9 and table-9 figure
+  for figure, and the gate read no router violation at either.
 
 * ``partition_routing.rst``: scan stitching, clock tree, routing, routed
   repair, views and sign-off of both partitions (lane-6 to lane-8, table-6 to
