@@ -202,3 +202,4 @@ $(eval $(call level,tunnel_table,table))
 -include flow/capstan_encap/top.mk
 -include tools/verify.mk
 -include ci.mk
+include flow/targets.mk
