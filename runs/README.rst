@@ -85,6 +85,9 @@ Records
   (1,389 s in all). Its routed partitions equal lane-9 and table-9 figure
   for figure, and the gate read no router violation at either.
 
+* ``targets.rst``: the target checks and flat timing (run targets-1, ``make
+  targets`` and ``make flat-timing`` at commit c24505c, on the routed lane-9
+  and table-9 and on the top placed as in ci-2).
 * ``partition_routing.rst``: scan stitching, clock tree, routing, routed
   repair, views and sign-off of both partitions (lane-6 to lane-8, table-6 to
   table-8).
