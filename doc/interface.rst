@@ -400,7 +400,10 @@ Table write slot
 The table's SRAMs are single-port, so a write takes the lookup slot of every
 replica. The top raises ``cfg_hold`` to every lane in cycle t. Each lane then
 keeps ``tbl_req_valid`` low in cycle t + 2, and the top raises the table's
-``cfg_wr_valid`` in the same cycle t + 2. The table writes the word into all
+``cfg_wr_valid`` in cycle t + 1. The table registers ``cfg_wr_valid`` once
+more than a lookup and takes ``cfg_wr_raw``, ``cfg_wr_index`` and
+``cfg_wr_word`` in the cycle after ``cfg_wr_valid``, so the top holds them
+from cycle t until the next write. The table writes the word into all
 16 SRAMs exactly in the cycle in which that empty slot reaches them. A lookup
 issued before the slot reads the old word, one issued after it the new word.
 A lookup and a write never meet in one SRAM cycle: the table's RTL asserts
@@ -410,7 +413,10 @@ every response arrives exactly 5 cycles after its request.
 Template write
 --------------
 
-A template write on the lane's ``cfg_wr_*`` bus writes one of the six SRAMs.
-It has priority over a template read, which waits one cycle. Since the
+A template write on the lane's ``cfg_wr_*`` bus writes one of the six SRAMs
+two cycles after ``cfg_wr_valid``. The lane takes ``cfg_wr_addr`` and
+``cfg_wr_data`` in the cycle after ``cfg_wr_valid``, so the top holds them
+until the next write. The write has priority over a template read, which
+waits one cycle. Since the
 decoder spaces writes 8 cycles apart, a packet meets at most one such wait and
 one empty lookup slot on its way through a lane.

@@ -143,7 +143,7 @@ flat timing shows that a lane-to-table wire does not fit one cycle, the top
 adds one retiming register each way for every lane, so that all lanes keep
 one latency. The round trip is then 7 cycles, the limit, and the lane latency
 16. The write slot moves with the request register: the top then raises the
-table's ``cfg_wr_valid`` three cycles after ``cfg_hold`` instead of two.
+table's ``cfg_wr_valid`` two cycles after ``cfg_hold`` instead of one.
 
 Response credits
 ----------------

@@ -250,10 +250,10 @@ module capstan_encap
   // WRITE STAGES
   // The decoder stands near lane 0, and cfg_hold and the write buses cross the
   // die to every lane and the table. All of them take the same two stages, so
-  // the table write still reaches its pins two cycles after cfg_hold reaches
+  // the table write still reaches its pins one cycle after cfg_hold reaches
   // the lanes'. The first stage is shared and the second has a copy for each
   // destination. Data registers load ahead of or with their valid and hold
-  // until the next write.
+  // until the next write, because both partitions take them a cycle after it.
   always_ff @(posedge clk) begin
     if (!north_reset_n[0]) begin
       hold_stage <= 1'b0;

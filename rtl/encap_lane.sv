@@ -290,21 +290,27 @@ module encap_lane
     .evt_drop     (evt_drop)
   );
 
-  // EGRESS REGISTER
-  // Held valid during reset, so the output register takes a known last bit and
-  // egr_last is never unknown after reset.
-  stream_skid #(
-    .WIDTH (LANE_BEAT_BITS)
+  // EGRESS REGISTERS
+  // Two entries, each written only while it is empty, so that egr_ready reaches
+  // no clock gate. Entry 0 is written during reset, so egr_last is never unknown
+  // after reset.
+  logic egress_full;
+
+  assign egress_ready = !egress_full;
+
+  lane_fifo #(
+    .WIDTH (LANE_BEAT_BITS),
+    .DEPTH (2)
   ) u_egress (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (merged_valid || !reset_n),
-    .in_ready  (egress_ready),
-    .in_data   (merged_beat),
-    .out_valid (egr_valid),
-    .out_ready (egr_ready),
-    .out_data  ({egr_last, egr_keep, egr_data})
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .push       ((merged_valid && egress_ready) || !reset_n),
+    .push_data  (merged_beat),
+    .pop        (egr_valid && egr_ready),
+    .head_valid (egr_valid),
+    .head_data  ({egr_last, egr_keep, egr_data}),
+    .full       (egress_full)
   );
 
 endmodule

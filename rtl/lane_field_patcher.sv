@@ -291,8 +291,14 @@ module lane_field_patcher
   end
 
   // ASSERTIONS
+  // Only the check reads reset_seen, which waits for the first reset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(row_load && row_valid && !row_ready))
         else $error("template row arrived while the row register still held one");
     end

@@ -57,22 +57,29 @@ module lane_lookup
   end
 
   // RESPONSE REGISTER
+  // The response gate is enabled from the lane's own copy of the request,
+  // delayed to the cycle in which its response is at the pins, because the bus
+  // budget leaves no time for an enable from tbl_rsp_valid. The round-trip
+  // assertion below holds the two in step.
   logic                   response_valid;
   logic [ACTION_BITS-1:0] response_action;
   logic [1:0]             response_status;
+  logic [TABLE_RTT-2:0]   response_due;
   logic                   response_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
+      response_due <= '0;
     end else begin
       response_valid <= tbl_rsp_valid;
+      response_due <= {response_due[TABLE_RTT-3:0], tbl_req_valid};
     end
   end
 
   clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (tbl_rsp_valid),
+    .enable    (response_due[TABLE_RTT-2]),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -117,6 +124,7 @@ module lane_lookup
   logic [CREDIT_BITS-1:0] open_lookups;
   logic [CREDIT_BITS-1:0] pending;
   logic [CREDIT_BITS-1:0] pending_next;
+  logic                   drained;
 
   assign open_lookups = CREDIT_BITS'(RSP_CREDITS) - credits - CREDIT_BITS'(credit_return);
 
@@ -130,19 +138,30 @@ module lane_lookup
     end
   end
 
+  // tbl_drained has a register of its own, so that it can stand at its pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
+      drained <= 1'b1;
       tbl_drained <= 1'b1;
     end else begin
       pending <= pending_next;
-      tbl_drained <= pending_next == '0;
+      drained <= pending_next == '0;
+      tbl_drained <= drained;
     end
   end
 
   // ASSERTIONS
+  // The checks wait until the first reset has lasted TABLE_RTT cycles, so that
+  // the look-back and the table's pipeline hold reset values only. Only the
+  // checks read reset_cycles.
+  logic [CREDIT_BITS-1:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n && reset_cycles != CREDIT_BITS'(TABLE_RTT)) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (rst_n && reset_cycles == CREDIT_BITS'(TABLE_RTT)) begin
       assert (response_valid == $past(tbl_req_valid, TABLE_RTT))
         else $error("table response out of step with the request TABLE_RTT cycles before");
       assert (!(response_valid && !bypass && queue_full))

@@ -19,6 +19,10 @@ module lane_template_store
 );
 
   // WRITE REGISTERS
+  // The write gate takes its enable from the port register, because its clock
+  // runs ahead of the registers and the bus budget at the pin leaves no time
+  // for it. The top holds address and data, so they are taken a cycle later.
+  logic                          write_request;
   logic                          write_valid;
   logic [TEMPLATE_ADDR_BITS-1:0] write_addr;
   logic [WORD_BITS-1:0]          write_data;
@@ -26,17 +30,19 @@ module lane_template_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_request <= 1'b0;
       write_valid <= 1'b0;
       row_load <= 1'b0;
     end else begin
-      write_valid <= cfg_wr_valid;
+      write_request <= cfg_wr_valid;
+      write_valid <= write_request;
       row_load <= read;
     end
   end
 
   clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (cfg_wr_valid),
+    .enable    (write_request),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );

@@ -91,7 +91,6 @@ module top_cfg_decoder
   logic [2:0]               status;
   logic [2:0]               next_status;
   logic [COUNTER_BITS-1:0]  read_data;
-  logic                     hold_delay;
 
   // PACKET DIVERSION
   assign head_is_config = at_start ? head_config : divert;
@@ -240,13 +239,11 @@ module top_cfg_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_hold <= 1'b0;
-      hold_delay <= 1'b0;
       table_wr_valid <= 1'b0;
       lane_wr_valid <= 1'b0;
     end else begin
       cfg_hold <= state == EXECUTE && status == STATUS_DONE && table_op;
-      hold_delay <= cfg_hold;
-      table_wr_valid <= hold_delay;
+      table_wr_valid <= cfg_hold;
       lane_wr_valid <= state == EXECUTE && status == STATUS_DONE && template_op;
     end
   end

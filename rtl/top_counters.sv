@@ -24,8 +24,11 @@ module top_counters
   localparam int COUNT_WIDTH = $clog2(KEEP_BITS) + 1;
   localparam int LANE_COUNTERS = 7;
 
+  logic [LANES-1:0]        bank_reset_n;
   logic [LANES-1:0]        ingress_packet_event;
   logic [COUNT_WIDTH-1:0]  ingress_bytes_event [LANES];
+  logic [LANES-1:0]        egress_packet_event;
+  logic [COUNT_WIDTH-1:0]  egress_bytes_event [LANES];
   logic [LANES-1:0]        status_valid;
   logic [1:0]              status_code [LANES];
   logic [LANES-1:0]        drop_event;
@@ -43,15 +46,24 @@ module top_counters
   logic [COUNTER_BITS-1:0] bank_value [LANES];
   logic [$clog2(LANES)-1:0] select_lane;
 
+  // BANK RESET
+  // The south strip's reset copy also serves the egress skids, so each bank
+  // takes a copy of its own beside it. Counters leave reset a cycle later.
+  always_ff @(posedge clk) begin
+    bank_reset_n <= rst_n;
+  end
+
   // EVENT REGISTERS
-  // Ingress and configuration events come from the north strip and the table
-  // status from the table's pins, so each is registered here at the bank
-  // before its add. The table status has a second register at its tap.
+  // Every event comes from a pin or a strip away from the bank, so each is
+  // registered here at the bank before its add. The table status has a second
+  // register at its tap.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n[lane]) begin
+      if (!bank_reset_n[lane]) begin
         ingress_packet_event[lane] <= 1'b0;
         ingress_bytes_event[lane] <= '0;
+        egress_packet_event[lane] <= 1'b0;
+        egress_bytes_event[lane] <= '0;
         status_valid[lane] <= 1'b0;
         drop_event[lane] <= 1'b0;
         corrected_event[lane] <= 1'b0;
@@ -59,13 +71,15 @@ module top_counters
       end else begin
         ingress_packet_event[lane] <= ingress_packet[lane];
         ingress_bytes_event[lane] <= ingress_bytes[COUNT_WIDTH*lane +: COUNT_WIDTH];
+        egress_packet_event[lane] <= egress_packet[lane];
+        egress_bytes_event[lane] <= egress_bytes[COUNT_WIDTH*lane +: COUNT_WIDTH];
         status_valid[lane] <= rsp_valid[lane];
         drop_event[lane] <= drop[lane];
         corrected_event[lane] <= status_valid[lane] && status_code[lane] == STATUS_CORRECTED;
         uncorrectable_event[lane] <= status_valid[lane] && status_code[lane] == STATUS_UNCORRECTABLE;
       end
     end
-    if (!rst_n[0]) begin
+    if (!bank_reset_n[0]) begin
       config_event <= 1'b0;
       error_event <= 1'b0;
     end else begin
@@ -84,21 +98,21 @@ module top_counters
   // COUNTERS
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n[lane]) begin
+      if (!bank_reset_n[lane]) begin
         for (int counter = 0; counter < LANE_COUNTERS; counter++) begin
           count[lane][counter] <= '0;
         end
       end else begin
         count[lane][0] <= count[lane][0] + COUNTER_BITS'(ingress_packet_event[lane]);
         count[lane][1] <= count[lane][1] + COUNTER_BITS'(ingress_bytes_event[lane]);
-        count[lane][2] <= count[lane][2] + COUNTER_BITS'(egress_packet[lane]);
-        count[lane][3] <= count[lane][3] + COUNTER_BITS'(egress_bytes[COUNT_WIDTH*lane +: COUNT_WIDTH]);
+        count[lane][2] <= count[lane][2] + COUNTER_BITS'(egress_packet_event[lane]);
+        count[lane][3] <= count[lane][3] + COUNTER_BITS'(egress_bytes_event[lane]);
         count[lane][4] <= count[lane][4] + COUNTER_BITS'(drop_event[lane]);
         count[lane][5] <= count[lane][5] + COUNTER_BITS'(corrected_event[lane]);
         count[lane][6] <= count[lane][6] + COUNTER_BITS'(uncorrectable_event[lane]);
       end
     end
-    if (!rst_n[0]) begin
+    if (!bank_reset_n[0]) begin
       config_count <= '0;
       error_count <= '0;
     end else begin

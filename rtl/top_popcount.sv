@@ -11,16 +11,18 @@ module top_popcount
   output logic                       packet
 );
 
-  localparam int GROUPS = KEEP_BITS / 8;
+  // Wide groups leave the last stage two adds, as its inputs lie along the
+  // lane's width.
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = KEEP_BITS / GROUP_BITS;
   localparam int COUNT_BITS = $clog2(KEEP_BITS) + 1;
 
   logic [KEEP_BITS-1:0]  keep_taken;
   logic                  packet_taken;
-  logic [3:0]            group_count [GROUPS];
-  logic [3:0]            partial [GROUPS];
+  logic [4:0]            group_count [GROUPS];
+  logic [4:0]            partial [GROUPS];
   logic                  packet_early;
-  logic [4:0]            pair_sum [GROUPS/2];
-  logic [5:0]            quad_sum [GROUPS/4];
+  logic [5:0]            pair_sum [GROUPS/2];
   logic [COUNT_BITS-1:0] total;
 
   // PIN REGISTER
@@ -39,8 +41,8 @@ module top_popcount
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       group_count[group] = '0;
-      for (int i = 0; i < 8; i++) begin
-        group_count[group] = group_count[group] + 4'(keep_taken[8*group + i]);
+      for (int i = 0; i < GROUP_BITS; i++) begin
+        group_count[group] = group_count[group] + 5'(keep_taken[GROUP_BITS*group + i]);
       end
     end
   end
@@ -62,12 +64,9 @@ module top_popcount
   // TOTAL
   always_comb begin
     for (int pair = 0; pair < GROUPS / 2; pair++) begin
-      pair_sum[pair] = 5'(partial[2*pair]) + 5'(partial[2*pair + 1]);
+      pair_sum[pair] = 6'(partial[2*pair]) + 6'(partial[2*pair + 1]);
     end
-    for (int quad = 0; quad < GROUPS / 4; quad++) begin
-      quad_sum[quad] = 6'(pair_sum[2*quad]) + 6'(pair_sum[2*quad + 1]);
-    end
-    total = COUNT_BITS'(quad_sum[0]) + COUNT_BITS'(quad_sum[1]);
+    total = COUNT_BITS'(pair_sum[0]) + COUNT_BITS'(pair_sum[1]);
   end
 
   always_ff @(posedge clk) begin

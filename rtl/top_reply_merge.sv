@@ -106,8 +106,16 @@ module top_reply_merge
     end
   end
 
+  // ASSERTIONS
+  // Registers hold random values until the first reset has acted, so the
+  // check waits for that reset. Only the check reads reset_seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (select_reply) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && select_reply) begin
       assert (!lane_in_packet)
         else $error("reply merged inside a lane 0 packet");
     end

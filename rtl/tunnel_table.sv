@@ -24,6 +24,7 @@ module tunnel_table
   logic [LANES-1:0]      lookup_valid;
   logic [INDEX_BITS-1:0] lookup_index [LANES];
 
+  logic                  write_request;
   logic                  write_valid;
   logic                  write_raw;
   logic [INDEX_BITS-1:0] write_index;
@@ -40,13 +41,18 @@ module tunnel_table
   end
 
   // INPUT REGISTERS
+  // The write gate takes its enable from the port register, because its clock
+  // runs ahead of the registers and the bus budget at the pin leaves no time
+  // for it. The top holds the write word, so it is taken a cycle later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_valid <= '0;
+      write_request <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       lookup_valid <= req_valid;
-      write_valid <= cfg_wr_valid;
+      write_request <= cfg_wr_valid;
+      write_valid <= write_request;
     end
   end
 
@@ -58,7 +64,7 @@ module tunnel_table
 
   clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (cfg_wr_valid),
+    .enable    (write_request),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
@@ -70,9 +76,15 @@ module tunnel_table
   end
 
   // The row address gives a write priority, so a lookup in the write cycle
-  // would read the wrong row of its bank.
+  // would read the wrong row of its bank. Only the check reads reset_seen,
+  // which waits for the first reset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && write_valid) begin
       assert (lookup_valid == '0)
         else $error("table write met a lookup in the same SRAM cycle");
     end
