@@ -72,6 +72,10 @@ table-9  tunnel_table  sign-off    -68.6   -366    +0.3     --        0    1,358
 ci-2     encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
 ci-2     tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
 ci-2     top           placement   -82.4   -2502   +6.1     --        --   8,306   54,797
+lane-10  encap_lane    final       -37.9   -12019  -9.4     --        0    12,114  77,078
+lane-10  encap_lane    sign-off    -30.0   -4713   -12.5    --        --   12,114  77,078
+table-10 tunnel_table  final       -66.4   -19126  -0.8     --        0    --      9,476
+top-13   top           placement   +44.4   0       +8.4     --        --   --      53,820
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -85,6 +89,10 @@ Records
   (1,389 s in all). Its routed partitions equal lane-9 and table-9 figure
   for figure, and the gate read no router violation at either.
 
+* ``rtl_timing.rst``: the RTL changes for the bus ports, ``tbl_drained``,
+  the top's counters and the assertions (lane-10, table-10, top-13; the
+  lane's sign-off row is ``--only slack``). Run targets-2 repeats the target
+  checks and flat timing on them at commit addb441.
 * ``targets.rst``: the target checks and flat timing (run targets-1, ``make
   targets`` and ``make flat-timing`` at commit c24505c, on the routed lane-9
   and table-9 and on the top placed as in ci-2).
