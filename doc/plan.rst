@@ -248,6 +248,34 @@ the top of the table's column. The region beside it (x = 384 to 444) carries
 the east end of the north strip and the table's write bus down to the table's
 north edge.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit a15bd03. The outline below replaces the first
+sizes above and comes from the placed and routed partitions at their
+utilization targets (lane 55.6%, table 61.7% with taps, lane-9 and table-9)
+and from the strips, column and channels that the top's placement needed
+(top-11).
+
+=======================  ====================  ==========================
+item                     width (um)            height (um)
+=======================  ====================  ==========================
+west column              12.10                 full height
+lane (4 of them)         93.96                 398.25
+channels                 8.00 (lanes),         398.25
+                         10.58 (lane 3 to
+                         table)
+table                    115.56                347.22
+south strip              full width            27.84
+north strip              full width            23.46
+die                      539.46                449.55
+=======================  ====================  ==========================
+
+The die is 1.2:1 (539.46 / 449.55) and 242,513 um\ :sup:`2`. Lanes stand at
+x = 12.10 + 101.95i, y = 27.84, all in R0, and the table at (422.50, 4.80),
+below the keep-out. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
