@@ -203,3 +203,22 @@ $(eval $(call level,tunnel_table,table))
 -include tools/verify.mk
 -include ci.mk
 include flow/targets.mk
+
+# SIGN-OFF
+# Every level from this checkout to GDS, then the sign-off command on each level
+# whole, one at a time, and the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CHECKS := verify floorplan-check targets flat-timing clock-report
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane table top
+	@status=0; \
+	for level in encap_lane tunnel_table capstan_encap; do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
