@@ -44,6 +44,7 @@
     "top": "capstan_tb",
     "files": [
       "model/encap_model_pkg.sv",
+      "tb/bench_pkg.sv",
       "tb/capstan_tb.sv"
     ],
     "inc": [],

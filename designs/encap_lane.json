@@ -44,6 +44,7 @@
       "rtl/top_reset.sv",
       "rtl/tunnel_table.sv",
       "model/encap_model_pkg.sv",
+      "tb/bench_pkg.sv",
       "tb/capstan_tb.sv"
     ],
     "inc": [],

@@ -44,6 +44,7 @@
       "rtl/top_reply_merge.sv",
       "rtl/top_reset.sv",
       "model/encap_model_pkg.sv",
+      "tb/bench_pkg.sv",
       "tb/capstan_tb.sv"
     ],
     "inc": [],

@@ -30,3 +30,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched by location after global placement"
+
+# The lanes ignore action bits 119:99, so only the table's own pins show their correction
+[[extra_bench]]
+top = "table_tb"
+files = ["model/encap_model_pkg.sv", "tb/bench_pkg.sv", "tb/table_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]

@@ -3,6 +3,7 @@
 module capstan_tb;
 
   import encap_model_pkg::*;
+  import bench_pkg::*;
 
   localparam int SCAN_CHAINS = encap_pkg::SCAN_CHAINS;
   localparam int LATENCY_LIMIT = 22;
@@ -231,27 +232,12 @@ module capstan_tb;
     $finish;
   endfunction
 
-  function automatic int random_range(int low, int high);
-    if (high <= low) begin
-      return low;
-    end
-    return low + int'($urandom % (high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
-  endfunction
-
   function automatic logic [511:0] random_beat();
     logic [511:0] value;
     for (int i = 0; i < 16; i++) begin
       value[32 * i +: 32] = $urandom;
     end
     return value;
-  endfunction
-
-  function automatic logic [127:0] random_word();
-    return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
   function automatic int min_int(int a, int b);
@@ -1233,16 +1219,23 @@ module capstan_tb;
     end
   endtask
 
-  task automatic wait_drained(int lane_index);
+  // Reads counter 9 at most polls times, until it reads 1.
+  task automatic poll_drained(input int lane_index, input int polls, output bit drained);
     tx_packet packet;
-    for (int poll = 0; poll < 400; poll++) begin
+    drained = 1'b0;
+    for (int poll = 0; poll < polls && !drained; poll++) begin
       packet = read_counter(lane_index, CNT_DRAINED, READ_BIT);
       wait_reply(packet);
-      if (packet.read_result == 48'd1) begin
-        return;
-      end
+      drained = packet.read_result == 48'd1;
     end
-    fail($sformatf("counter 9 of lane %0d stayed 0", lane_index));
+  endtask
+
+  task automatic wait_drained(int lane_index);
+    bit drained;
+    poll_drained(lane_index, 400, drained);
+    if (!drained) begin
+      fail($sformatf("counter 9 of lane %0d stayed 0", lane_index));
+    end
   endtask
 
   task automatic wait_all_drained();
@@ -1869,33 +1862,78 @@ module capstan_tb;
     check_counters();
   endtask
 
+  // Shapes with a 96-byte push whose patched fields between them show every
+  // action bit that a lane reads: 0 and 1 VXLAN, 2 and 3 MPLS over UDP, 4 and
+  // 5 GRE, 6 MPLS over GRE, 7 MPLS over Ethernet (IPv6 on odd shapes up to 5).
+  function automatic int probe_shape(int bit_index, int lane_index);
+    int shapes[$];
+    if (bit_index >= 32 && bit_index < 56) begin
+      shapes = '{0, 1};
+    end else if (bit_index >= 56 && bit_index < 88) begin
+      shapes = '{2, 3, 4, 5, 6, 7};
+    end else if (bit_index >= 88 && bit_index < 96 || bit_index == 98) begin
+      shapes = '{2, 3, 6, 7};
+    end else if (bit_index >= 18 && bit_index < 25 || bit_index == 96 || bit_index == 97) begin
+      shapes = '{0, 1, 2, 3, 4, 5, 6};
+    end else begin
+      shapes = '{0, 1, 2, 3, 4, 5, 6, 7};
+    end
+    return shapes[(bit_index + lane_index) % shapes.size()];
+  endfunction
+
   task automatic test_ecc();
     byte_t row[ROW_BYTES];
+    action_t probe[8];
     action_t action;
     logic [127:0] word;
     logic [119:0] decoded;
+    int kinds[8] = '{KIND_VXLAN, KIND_VXLAN, KIND_MPLS_UDP, KIND_MPLS_UDP, KIND_GRE, KIND_GRE, KIND_MPLS_GRE,
+                     KIND_MPLS_ETH};
+    int planted[LANES][$];
     int status;
-    int entries[$];
     int first;
     int second;
     int third;
     int index;
+    int lane;
+    int bank;
     int length;
 
-    setup_tunnels(8, 16);
+    // templates 0..7 and entries 128..143 as traffic uses them, probes in templates 8..15
+    setup_tunnels(8, 16, 128);
+    for (int shape = 0; shape < 8; shape++) begin
+      probe[shape] = tunnel_action(8 + shape, kinds[shape], shape % 2 == 1 && shape < 6, 1'b0, 2, MAX_PUSH, row);
+      write_template(8 + shape, row);
+    end
     wait_replies();
 
-    // one single error at each of the 128 bits, then double and triple errors
-    index = 200;
+    // SINGLE ERRORS
+    // Row b of every bank holds word bit b in error, each bank's copy for
+    // another lane, so that every lane reads every bank and no two banks hold
+    // the same word in one row.
     for (int b = 0; b < 128; b++) begin
-      word = secded_encode(entry_action[random_range(0, 15)]);
-      word[b] ^= 1'b1;
-      write_raw(index, word);
-      entries.push_back(index);
-      index++;
+      for (lane = 0; lane < LANES; lane++) begin
+        index = 256 * ((b + lane) % 4) + b;
+        action = probe[probe_shape(b, lane)];
+        action.vni = 24'($urandom);
+        action.key = {8'($urandom), $urandom};
+        action.flags[23:3] = 21'($urandom);
+        entry_action[index] = action;
+        word = secded_encode(action);
+        word[b] ^= 1'b1;
+        write_raw(index, word);
+        planted[lane].push_back(index);
+      end
     end
-    for (int i = 0; i < 40; i++) begin
-      word = secded_encode(entry_action[random_range(0, 15)]);
+
+    // DOUBLE AND TRIPLE ERRORS
+    // Rows 160..175 hold double errors and rows 180..183 triple errors, in
+    // every bank, each read by every lane.
+    for (int i = 0; i < 64; i++) begin
+      bank = i % 4;
+      lane = (i / 4) % 4;
+      index = 256 * bank + 160 + i / 4;
+      word = secded_encode(probe[i % 8]);
       first = random_range(0, 127);
       case (i % 4)
         0: second = 120 + random_range(0, 7);
@@ -1908,13 +1946,12 @@ module capstan_tb;
       word[first] ^= 1'b1;
       word[second] ^= 1'b1;
       write_raw(index, word);
-      entries.push_back(index);
-      index++;
+      planted[lane].push_back(index);
     end
     for (int i = 0; i < 16; i++) begin
       // a triple error decodes as a single one, to an action that the table gives as it is
       forever begin
-        word = secded_encode(entry_action[random_range(0, 15)]);
+        word = secded_encode(entry_action[128 + random_range(0, 15)]);
         first = random_range(0, 127);
         second = (first + random_range(1, 126)) % 128;
         third = random_range(0, 127);
@@ -1929,37 +1966,54 @@ module capstan_tb;
           break;
         end
       end
+      index = 256 * (i % 4) + 180 + i / 4;
       write_raw(index, word);
-      entries.push_back(index);
-      index++;
+      planted[i / 4].push_back(index);
     end
-    for (int i = 0; i < 8; i++) begin
-      write_raw(index, secded_encode(entry_action[random_range(0, 15)]));
-      entries.push_back(index);
-      index++;
+    for (int i = 0; i < 16; i++) begin
+      index = 256 * (i % 4) + 190 + i / 4;
+      write_raw(index, secded_encode(entry_action[128 + random_range(0, 15)]));
+      planted[i / 4].push_back(index);
     end
     wait_replies();
 
-    entry_pool = entries;
     gap_percent = 10;
     gap_max = 3;
     random_ready_all();
-    for (int round = 0; round < 2; round++) begin
-      foreach (entries[i]) begin
-        length = random_range(1, 300);
-        send(random_range(0, LANES - 1), make_data(0, entries[i], length, random_range(0, min_int(40, length))));
+    for (lane = 0; lane < LANES; lane++) begin
+      foreach (planted[lane][i]) begin
+        length = random_range(1, 160);
+        send(lane, make_data(lane, planted[lane][i], length, random_range(0, min_int(40, length))));
       end
     end
     check_counters();
 
-    // clean rewrites of some of them
+    // WRITES BETWEEN LOOKUPS
+    // A write to one bank, then two lookups of one entry of that bank on every
+    // lane, so that a write that lands in another bank or row, or a read that
+    // keeps the last word, shows in the second lookup.
+    for (int round = 0; round < 16; round++) begin
+      bank = round % 4;
+      write_entry(256 * bank + 200 + round, entry_action[128 + random_range(0, 15)]);
+      wait_replies();
+      for (lane = 0; lane < LANES; lane++) begin
+        index = 256 * bank + 4 * random_range(0, 31) + (bank - lane + 4) % 4;
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          length = random_range(1, 100);
+          send(lane, make_data(lane, index, length, random_range(0, min_int(20, length))));
+        end
+      end
+      quiesce();
+    end
+
+    // clean rewrites of planted entries
     for (int i = 0; i < 32; i++) begin
-      write_entry(entries[i], entry_action[random_range(0, 15)]);
+      write_entry(planted[i % LANES][i], entry_action[128 + random_range(0, 15)]);
     end
     wait_replies();
     for (int i = 0; i < 32; i++) begin
       length = random_range(1, 200);
-      send(random_range(0, LANES - 1), make_data(0, entries[i], length, random_range(0, min_int(20, length))));
+      send(i % LANES, make_data(i % LANES, planted[i % LANES][i], length, random_range(0, min_int(20, length))));
     end
     check_counters(0, LANES - 1, CNT_UNCORRECTABLE);
   endtask
@@ -2131,6 +2185,11 @@ module capstan_tb;
     int guard;
     int held_lane;
     int taken;
+    int previous;
+    int full;
+    int count;
+    int old_template;
+    bit drained;
 
     held_lane = 2;
     action = tunnel_action(0, KIND_VXLAN, 1'b0, 1'b0, 1, 0, row);
@@ -2209,6 +2268,55 @@ module capstan_tb;
       send(lane, make_data(lane, 7, 150, 0));
     end
     check_counters();
+
+    // HOLD SWEEP
+    // The held lane takes k packets for entry 9, the entry moves to the other
+    // of templates 3 and 4, and the old one is rewritten as soon as counter 9
+    // reads 1 on every lane, while the held lane still holds its packets. Over
+    // the range of k the lane has each number of open lookups at the write, so
+    // a lane that reports itself drained too early sends a packet built from
+    // the rewritten template.
+    action = tunnel_action(3, KIND_VXLAN, 1'b0, 1'b0, 1, 0, row);
+    write_template(3, row);
+    random_row(row);
+    write_template(4, row);
+    write_entry(9, action);
+    wait_replies();
+    full = 0;
+    for (int round = 0; round < 18; round++) begin
+      count = round == 0 ? 100 : full - round;
+      set_ready(held_lane, READY_LOW);
+      taken = int'(lanes[held_lane].beats_in);
+      for (int i = 0; i < count; i++) begin
+        send(held_lane, make_data(held_lane, 9, 40, 0));
+      end
+      while (lanes[held_lane].queue.size() > 0 || lanes[held_lane].current != null) begin
+        previous = int'(lanes[held_lane].beats_in);
+        cycles(40);
+        if (int'(lanes[held_lane].beats_in) == previous) begin
+          break;
+        end
+      end
+      if (round == 0) begin
+        full = int'(lanes[held_lane].beats_in) - taken;
+      end
+
+      old_template = int'(action.template_index);
+      action.template_index = 8'(7 - old_template);
+      write_entry(9, action);
+      wait_replies();
+      poll_drained(held_lane, 3, drained);
+      if (!drained) begin
+        set_ready(held_lane, READY_HIGH);
+      end
+      wait_all_drained();
+      random_row(row);
+      write_template(old_template, row);
+      wait_replies();
+      quiesce();
+    end
+    $display("hold sweep: %0d packets fill the held lane", full);
+    check_counters();
   endtask
 
   task automatic test_order();
@@ -2272,6 +2380,7 @@ module capstan_tb;
     int entry;
     int lengths[14] = '{1, 2, 63, 64, 65, 127, 128, 129, 191, 192, 193, 500, 1000, 16383};
     int pops[7] = '{0, 1, 14, 63, 64, 95, 96};
+    int sweep[$];
     int length;
 
     // every kind, label count and address family, and fields at the row's end
@@ -2301,12 +2410,43 @@ module capstan_tb;
       entry_pool.push_back(entry);
       entry++;
     end
+
+    // UDP tunnels at every offset T from 0 to 95 under a 96-byte push, so that
+    // each byte of the row takes each half of the UDP length on every lane
+    for (int t = 0; t < 4; t++) begin
+      random_row(row);
+      write_template(entry + t, row);
+    end
+    for (int offset = 0; offset < MAX_PUSH; offset++) begin
+      action = wild_action(entry + offset % 4);
+      action.push = 7'(MAX_PUSH);
+      action.kind = 3'(offset % 2 == 0 ? KIND_VXLAN : KIND_MPLS_UDP);
+      action.l4 = 7'(offset);
+      write_entry(entry + offset, action);
+      sweep.push_back(entry + offset);
+    end
     wait_replies();
 
     random_ready_all();
     foreach (entry_pool[i]) begin
       for (int j = 0; j < 6; j++) begin
         send((i + j) % LANES, make_data(0, entry_pool[i], random_range(1, 400), random_range(0, 96)));
+      end
+    end
+    foreach (sweep[i]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        length = random_range(1, 120);
+        send(lane, make_data(lane, sweep[i], length, random_range(0, min_int(length, 96))));
+      end
+    end
+
+    // IPv4 total lengths of 4,096 and more under checksums in view, so that
+    // the upper length bits reach the checksum adders
+    foreach (sweep[i]) begin
+      action = entry_action[sweep[i]];
+      if (action.flags[1:0] == 2'b10 && action.l3 <= 7'd76) begin
+        length = chance(50) ? random_range(4200, 8000) : random_range(12400, 16300);
+        send(i % LANES, make_data(i % LANES, sweep[i], length, random_range(0, 96)));
       end
     end
     foreach (lengths[i]) begin
