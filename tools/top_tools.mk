@@ -4,3 +4,16 @@
 synthesize_top = SYNTH_TOP=capstan_encap SYNTH_RTL='$(1)' SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_VT='$(4)' \
   SYNTH_BLOCKS='$(5)' SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium PLATFORM_DIR=$(PLATFORM_DIR) \
   $(SYNTH_EXE) tools/top_synth.tcl > $(3)/synth.log 2>&1
+
+# CLOCK TRUNK
+# The hook of the top's tree step that keeps the trunk nets on M6 and M7,
+# with laypnr's set_net_routing.
+TOP_TRUNK_ROUTING := tools/top_trunk_routing.tcl
+# The trees behind the top's clock gates are built without looking at the
+# data paths. With timing, laypnr's tree builder delayed five of the 23 gated
+# trees to 230 to 260 ps, against 120 to 160 for the rest.
+TOP_GATED_CTS_ARGS := -no_timing
+
+# The top's routed repair aims at 5 ps of hold on extracted wires, as the
+# table's does.
+ECO_HOLD_MARGIN_capstan_encap := 5
