@@ -6,7 +6,8 @@ views = "build/capstan_encap/views"
 
 [files]
 synth = "build/capstan_encap/synth/capstan_encap.v"
-def = "build/capstan_encap/place.def"
+def = "build/capstan_encap/final.def"
+gds = "build/capstan_encap/final.gds"
 
 [[mode]]
 name = "func"

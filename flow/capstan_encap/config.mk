@@ -51,5 +51,20 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
+# The top's own flops form the first chains of the scan ports, stitched by
+# location once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_PARAMETER = TOP_SCAN_CHAINS
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl
+
+# REPORTS
+# The stages write their own summaries, and the supply drop is estimated by
+# flow/scripts/ir_estimate.tcl, so the stock metrics and drop analysis are
+# left out.
+export SKIP_REPORT_METRICS = 1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+include $(dir $(DESIGN_CONFIG))cts.mk
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -6,6 +6,7 @@ TOP_RESULTS := $(call results,capstan_encap)
 TOP_REPORTS := $(call reports,capstan_encap)
 TOP_RTL := rtl/encap_pkg.sv rtl/clock_gate.sv rtl/stream_skid.sv $(sort $(wildcard rtl/top_*.sv)) rtl/capstan_encap.sv
 TOP_PARTITIONS := encap_lane tunnel_table
+SCAN_CHAINS_capstan_encap := TOP_SCAN_CHAINS
 TOP_VIEW_FILES := $(foreach part,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(part).lef \
   $(foreach corner,slow typical fast,$(TOP_VIEWS)/$(part)_$(corner).lib))
 TOP_BLOCKS := $(foreach part,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(part)_slow.lib $(TOP_VIEWS)/$(part).lef)
@@ -19,23 +20,41 @@ corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 
 TOP_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl flow/scripts/layout_summary.tcl flow/scripts/write_def.tcl
-TOP_PLACE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/report_place.tcl flow/scripts/layout_summary.tcl \
-  flow/scripts/top_image.tcl
+TOP_CTS_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/cts_pre.tcl \
+  flow/scripts/cts_post.tcl flow/scripts/top_clock_tree.tcl $(TOP_TRUNK_ROUTING)
+TOP_ROUTE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_grt.tcl
+TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tcl flow/scripts/scan_report.tcl \
+  flow/scripts/scan_count.tcl flow/scripts/ir_estimate.tcl flow/scripts/top_supply_rc.tcl flow/scripts/write_def.tcl
 
-.PHONY: top top-views top-synth top-floorplan top-place floorplan-check floorplan-faults top-early
-top: top-place
+# The flow of the top, with the tool hook that keeps the clock trunk to its layers.
+top_orfs = $(call orfs,capstan_encap) TOP_TRUNK_ROUTING=$(CURDIR)/$(TOP_TRUNK_ROUTING) \
+  TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)'
+# top_def STAGE writes the DEF of a stage's database.
+top_def = LAYOUT_DB=$(TOP_BUILD)/$(1).odb LAYOUT_DEF=$(TOP_BUILD)/$(1).def \
+  $(call layout_script,flow/scripts/write_def.tcl,$(TOP_BUILD)/$(1)_def.log)
+TOP_PLACE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/report_place.tcl flow/scripts/layout_summary.tcl \
+  flow/scripts/top_image.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_count.tcl
+
+.PHONY: top top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-ir
+.PHONY: floorplan-check floorplan-faults top-early clock-report clock-report-fault clock-report-case
+top: top-final
 top-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_BUILD)/synth/capstan_encap.v
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place: $(TOP_BUILD)/place.def
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-final: $(TOP_BUILD)/final.def
 
 # PARTITION VIEWS
-# With TOP_VIEW_SOURCE = final the top takes the partitions' own views of their
-# routed layouts (make lane-views table-views). With place, the default until
-# those exist, it writes abstracts of their placed layouts here, one session a
-# corner, because a session with both corners loaded gives the fast view the
-# slow clock-to-output.
-TOP_VIEW_SOURCE ?= place
+# With TOP_VIEW_SOURCE = final, the default, the top takes the partitions' own
+# views of their routed layouts (make lane-views table-views). With place it
+# writes abstracts of their placed layouts here, one session a corner, because
+# a session with both corners loaded gives the fast view the slow
+# clock-to-output.
+TOP_VIEW_SOURCE ?= final
 
 ifeq ($(TOP_VIEW_SOURCE),final)
 define top_view
@@ -99,6 +118,107 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.def
 	LAYOUT_DB=$(TOP_BUILD)/place.odb LAYOUT_DEF=$@ $(call layout_script,flow/scripts/write_def.tcl,$(TOP_BUILD)/place_def.log)
 	LAYOUT_DEF=$@ LAYOUT_IMAGE=$(TOP_BUILD)/place.png LAYOUT_LEFS='$(filter %.lef,$(TOP_VIEW_FILES))' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call image_script,flow/scripts/top_image.tcl,$(TOP_BUILD)/place_image.log)
+
+# CLOCK TREE
+# The tree starts from the repaired placement, which the stock tree step would skip.
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
+	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(LAYOUT_FLOW_ARGS) $(TOP_GATED_CTS_ARGS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.def
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call timed,capstan_encap,cts,$(top_orfs) do-cts)
+	cp $(TOP_REPORTS)/summary_cts.rpt $(TOP_REPORTS)/paths_cts.rpt $(TOP_REPORTS)/hold_paths_cts.rpt \
+	  $(TOP_REPORTS)/clock_cts.rpt $(TOP_BUILD)/
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(call top_def,cts)
+
+# GLOBAL ROUTE
+# The route stops on overflow, so detailed routing never starts on a congested die.
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp FORCE
+	$(call stamp,$@,$< flow/capstan_encap/route.mk $(TOP_ROUTE_SCRIPTS),$(VT) $(FLOW_DONT_USE))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/cts.odb
+	$(call timed,capstan_encap,grt,$(top_orfs) do-5_1_grt)
+	cp $(TOP_REPORTS)/summary_grt.rpt $(TOP_REPORTS)/paths_grt.rpt $(TOP_REPORTS)/hold_paths_grt.rpt \
+	  $(TOP_REPORTS)/clock_grt.rpt $(TOP_REPORTS)/congestion.rpt $(TOP_BUILD)/
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(call top_def,grt)
+
+# DETAILED ROUTE AND FILLERS
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
+	$(call timed,capstan_encap,route,$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_BUILD)/route_drc.rpt
+	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call top_def,route)
+
+# ROUTED REPAIR
+# The partitions are timed by their routed views at both corners.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_capstan_encap))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
+	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
+	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
+	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' ECO_REPAIR=$(ECO_REPAIR) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
+	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(call top_def,eco)
+
+# FINAL DATABASE, EXTRACTION AND GDS
+# The GDS takes in the partitions' own GDS, whose SRAM cells stay empty.
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.stamp FORCE
+	$(call stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds),$(VT))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb
+	$(call timed,capstan_encap,final,$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call timed,capstan_encap,gds,$(top_orfs) do-gds)
+	cp $(TOP_REPORTS)/summary_final.rpt $(TOP_REPORTS)/paths_final.rpt $(TOP_REPORTS)/hold_paths_final.rpt \
+	  $(TOP_REPORTS)/clock_final.rpt $(TOP_BUILD)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+	$(call scan_report,capstan_encap,$(TOP_BUILD)/final.odb)
+	$(call top_ir_estimate,final)
+
+# SUPPLY DROP ESTIMATE
+# top_ir_estimate STAGE estimates the static drop of the top's own cells, fed
+# at its M9 pins, with the partitions drawing nothing.
+top_ir_estimate = LAYOUT_DB=$(TOP_BUILD)/$(1).odb LAYOUT_SDC=constraints/capstan_encap.sdc LAYOUT_REPORTS=$(TOP_BUILD)/$(1)_ \
+  LAYOUT_LIBS='$(call cell_libs,TT) $(TOP_VIEWS)/encap_lane_typical.lib $(TOP_VIEWS)/tunnel_table_typical.lib' \
+  LAYOUT_SUPPLY_RC=flow/scripts/top_supply_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(call layout_script,flow/scripts/ir_estimate.tcl,$(TOP_BUILD)/$(1)_ir.log)
+
+top-ir: $(TOP_BUILD)/place.def
+	$(call top_ir_estimate,place)
+	@grep -h "Worstcase IR drop\|Percentage drop" $(TOP_BUILD)/place_ir.log
+
+# CLOCK REPORT
+# clock_report NETLIST,SPEF,REPORT,LOG times the clock flat at SS, with the
+# partitions' routed netlists and parasitics in place of their views, and
+# fails on a missed limit or a figure that can't be read.
+CLOCK_LIMITS := tap_spread 15 pin_to_tap 320 tap_to_register 300 insertion 650 skew 120 level_skew 60
+CLOCK_PARTITION_SPEFS := $(foreach lane,0 1 2 3,u_lane$(lane) build/encap_lane/views/encap_lane.spef) \
+  u_table build/tunnel_table/views/tunnel_table.spef
+clock_report = CLOCK_LIBS='$(call cell_libs,SS)' CLOCK_TOP=capstan_encap CLOCK_PORT=clk CLOCK_ROOT_PATTERN='clock_root_*' CLOCK_CORNER=SS CLOCK_MODE=func \
+  CLOCK_NETLISTS='build/encap_lane/views/encap_lane.v build/tunnel_table/views/tunnel_table.v $(1)' \
+  CLOCK_TOP_SPEF=$(2) CLOCK_PARTITION_SPEFS='$(CLOCK_PARTITION_SPEFS)' CLOCK_SDC=constraints/capstan_encap.sdc \
+  CLOCK_LIMITS='$(CLOCK_LIMITS)' CLOCK_REPORT=$(3) $(call layout_script,scripts/clock_report.tcl,$(4))
+
+clock-report: $(TOP_BUILD)/final.def
+	@$(call clock_report,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.spef,$(TOP_BUILD)/clock_report.txt,$(TOP_BUILD)/clock_report.log); \
+	  status=$$?; grep -E '^(tap|registers|corner|FAIL)|limit|clock report' $(TOP_BUILD)/clock_report.log; exit $$status
+
+# Each netlist that tests/cases/clock_report_faults.sh writes from the final
+# one must fail the report.
+clock-report-fault: $(TOP_BUILD)/final.def
+	tests/cases/clock_report_faults.sh
+
+clock-report-case:
+	$(call clock_report,$(CLOCK_CASE_NETLIST),$(TOP_BUILD)/final.spef,$(CLOCK_CASE_REPORT),$(CLOCK_CASE_LOG))
 
 # FLOORPLAN CHECK
 # floorplan_check LEVEL,CONFIG,LEFS checks one level's placed layout and the

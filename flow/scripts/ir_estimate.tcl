@@ -10,6 +10,9 @@ foreach library $::env(LAYOUT_LIBS) {
 read_db $::env(LAYOUT_DB)
 read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
+if {[info exists ::env(LAYOUT_SUPPLY_RC)]} {
+  source $::env(LAYOUT_SUPPLY_RC)
+}
 estimate_parasitics -placement
 
 set_power_activity -input -activity 0.1

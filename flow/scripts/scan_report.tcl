@@ -61,6 +61,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 set inputs [lsort -integer -index 0 $inputs]
+set own [lindex [own_scan_ports $block [lmap input $inputs {[lindex $input 1] getName}] {} $planned] 0]
+set inputs [lrange $inputs 0 [expr {[llength $own] - 1}]]
 if {[llength $inputs] != $planned} {
   error "scan_report: [llength $inputs] scan inputs, but the package plans $planned chains"
 }

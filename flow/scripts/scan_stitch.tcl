@@ -25,9 +25,10 @@ proc ports_by_index {block prefix} {
 
 set scan_inputs [ports_by_index $block scan_in]
 set scan_outputs [ports_by_index $block scan_out]
-set chains [llength $scan_inputs]
 source $::env(FLOW_SCRIPTS)/scan_count.tcl
 set planned [planned_scan_chains]
+lassign [own_scan_ports $block $scan_inputs $scan_outputs $planned] scan_inputs scan_outputs
+set chains [llength $scan_inputs]
 if {$chains != $planned || [llength $scan_outputs] != $planned} {
   error "scan_stitch: $chains scan inputs and [llength $scan_outputs] scan outputs, but the package plans $planned chains"
 }

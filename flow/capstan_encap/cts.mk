@@ -1,0 +1,28 @@
+# CLOCK TREE
+# The hook lays the trunk from the clock pin to the five taps and hangs the
+# top's registers on the lanes' taps. The tree builder then works below the
+# taps only. SDC_FILE is unset in the tree step, and the constraints are read
+# again there once the tree stands.
+export LEVEL_SDC = $(PROJECT_HOME)/constraints/capstan_encap.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Repeaters stand at most this far apart (um) along the trunk. The table's
+# branch has one inverter more than a lane's where a lane has its tap buffer,
+# and with the strongest inverters it comes 4 to 13 ps after the lanes' taps
+# on estimated wires.
+export TOP_TRUNK_STEP = 150
+export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_L
+export TOP_LANE_REPEATER = INVx13_ASAP7_75t_L
+export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_L
+export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_L
+
+# REPAIR
+# Hold is repaired at the slow and the fast corner with a margin for the
+# difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# A clock gate whose own tree is deeper than this (ps, SS) hangs on an early
+# root.
+export TOP_GATED_DEPTH_LIMIT = 180

@@ -1,0 +1,316 @@
+source $::env(FLOW_SCRIPTS)/cts_pre.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::trunk_step $::env(TOP_TRUNK_STEP)
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PARTITIONS
+set lanes {}
+set table ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    encap_lane { lappend lanes [list [[$inst getBBox] xMin] $inst] }
+    tunnel_table { set table $inst }
+  }
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+if {[llength $lanes] != 4 || $table eq ""} {
+  error "top_clock_tree: expected four lanes and a table, found [llength $lanes] and [expr {$table ne ""}]"
+}
+
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set clock_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+# DROP LINES
+# Lane 0 drops in the west column beside the climb, every other partition in
+# the middle of the channel on its west side. Each tap stands at the height of
+# its partition's clock pin.
+set core_west [microns [$core xMin]]
+set column_east [microns [[[lindex $lanes 0] getBBox] xMin]]
+set climb_x [expr {$core_west + 0.3 * ($column_east - $core_west)}]
+set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
+set north_y [expr {($lane_top + [microns [$core yMax]]) / 2}]
+
+set taps {}
+set east_of_gap [expr {$core_west + 0.4 * ($column_east - $core_west)}]
+foreach part [concat $lanes [list $table]] {
+  set pin [$part findITerm clk]
+  if {$pin eq "NULL"} {
+    error "top_clock_tree: [$part getName] has no clk pin"
+  }
+  set part_west [microns [[$part getBBox] xMin]]
+  set drop_x [expr {($east_of_gap + $part_west) / 2}]
+  set east_of_gap [microns [[$part getBBox] xMax]]
+  lappend taps [list [$part getName] $pin $drop_x [lindex [pin_centre $pin] 1]]
+}
+
+# TREE CELLS
+proc trunk_cell {name x y master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "top_clock_tree: no cell $master for $name"
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# branch NET POINTS MASTER PREFIX lays repeaters along the path POINTS from
+# the driver of NET, at equal spacing no longer than the step, the last one at
+# the path's end, and returns the net that the last one drives.
+set ::trunk_cells {}
+set ::trunk_nets {}
+proc branch {net points master prefix} {
+  set lengths {}
+  set total 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set segments [expr {max(1, int(ceil($total / $::trunk_step - 1e-6)))}]
+  for {set index 1} {$index <= $segments} {incr index} {
+    set along [expr {$total * $index / $segments}]
+    set leg 0
+    while {$leg < [llength $lengths] - 1 && $along > [lindex $lengths $leg]} {
+      set along [expr {$along - [lindex $lengths $leg]}]
+      incr leg
+    }
+    lassign [lindex $points $leg] x0 y0
+    lassign [lindex $points [expr {$leg + 1}]] x1 y1
+    set share [expr {[lindex $lengths $leg] > 0 ? $along / [lindex $lengths $leg] : 0}]
+    set name [expr {$index == $segments ? $prefix : "${prefix}_$index"}]
+    set net [node $name [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $master $net]
+  }
+  return $net
+}
+
+# node NAME X Y MASTER INPUT places one cell on INPUT and counts the
+# inversions from the clock port to the net that it drives.
+set ::inversions [dict create [$clock_net getName] 0]
+proc node {name x y master input} {
+  set inst [trunk_cell $name $x $y $master]
+  [$inst findITerm A] connect $input
+  set net [clock_net $name]
+  [$inst findITerm Y] connect $net
+  dict set ::inversions $name [expr {[dict get $::inversions [$input getName]] + [string match INV* $master]}]
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# SINKS
+# Every load of the clock port moves to a tap or to a root of the top's
+# registers.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# TRUNK
+# A buffer at the pin drives the trunk. It climbs the west column and runs
+# east in the north strip to the centre of the lanes' drops. There it splits
+# into the table's branch and an H over the lanes, whose west and east points
+# each feed two drops. Each branch ends in the channel at the height of its
+# partition's clock pin, and the tree builder works below that point.
+set repeater $::env(TOP_TRUNK_REPEATER)
+set lane_repeater $::env(TOP_LANE_REPEATER)
+set table_repeater $::env(TOP_TABLE_REPEATER)
+set tap_buffer $::env(TOP_TAP_BUFFER)
+lassign [lindex $taps 0] - - lane0_x
+lassign [lindex $taps 1] - - lane1_x
+lassign [lindex $taps 2] - - lane2_x
+lassign [lindex $taps 3] - - lane3_x
+set table_name [lindex $taps 4 0]
+set centre_x [expr {($lane0_x + $lane3_x) / 2}]
+set west_x [expr {($lane0_x + $lane1_x) / 2}]
+set east_x [expr {($lane2_x + $lane3_x) / 2}]
+
+set root_x [expr {$core_west + 0.5}]
+set root [node clock_trunk_root $root_x $clock_y $tap_buffer $clock_net]
+set centre [branch $root [list [list $root_x $clock_y] [list $climb_x $clock_y] [list $climb_x $north_y] \
+  [list $centre_x $north_y]] $repeater clock_trunk_centre]
+set west [branch $centre [list [list $centre_x $north_y] [list $west_x $north_y]] $lane_repeater clock_trunk_west]
+set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]] $lane_repeater clock_trunk_east]
+
+# TAPS
+# The table's branch is about as long as a lane's from the centre, and its
+# repeaters are sized so that its tap comes with the lanes'. Each branch ends
+# in a tap cell beside its partition's clock pin, which drives that pin
+# alone. It inverts where the branch has an odd count of inverters, which
+# happens on the table's branch alone. Beside a lane's tap cell a root buffer
+# of the same kind drives the top's registers, so that every lane's branch
+# end carries the same two loads, whatever the tree below the root. With the
+# partition pin on the tree builder's net, the builder delayed the pin by up
+# to 80 ps to balance it with the gated registers.
+set branch_nets {}
+set root_nets {}
+foreach tap $taps source [list $west $west $east $east $centre] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
+  lassign $tap name pin drop_x tap_y
+  set master [expr {$name eq $table_name ? $table_repeater : $lane_repeater}]
+  set net [branch $source [list [list $from_x $north_y] [list $drop_x $north_y] [list $drop_x $tap_y]] \
+    $master clock_branch_$name]
+  lappend branch_nets $net
+  set odd [expr {[dict get $::inversions [$net getName]] % 2}]
+  if {$odd && $name ne $table_name} {
+    error "top_clock_tree: the branch to $name inverts the clock, and the top's registers hang on it"
+  }
+  $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y [expr {$odd ? $table_repeater : $tap_buffer}] $net]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  if {$name ne $table_name} {
+    lappend root_nets [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $tap_buffer $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  }
+}
+
+# The deepest gated trees hang on early roots at the H's west and east
+# points, which lead the taps by about a branch (EARLY ROOTS below).
+set early_roots {}
+foreach source [list $west $east] name {west east} x [list $west_x $east_x] {
+  lappend early_roots [node clock_root_$name $x [expr {$north_y - 1.0}] $tap_buffer $source]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+}
+
+# SINKS ON THE ROOTS
+# The top's own registers and clock gates go to the root of the lane nearest
+# in x, so that they balance to the lanes' registers, with which they
+# exchange most data.
+set lane_taps [lrange $taps 0 3]
+set gated_nets {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set x [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+  set nearest 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs($x - [lindex $lane_taps $index 2]) < abs($x - [lindex $lane_taps $nearest 2])} {
+      set nearest $index
+    }
+  }
+  $iterm connect [lindex $root_nets $nearest]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+global_connect
+
+# PLACEMENT OF THE TREE CELLS
+# The cells go where the drawing puts them, and the legaliser moves them to
+# the nearest free sites. From then on they stay, and no repair resizes them.
+detailed_placement
+foreach inst $::trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $::trunk_cells {$inst getName}]
+set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}]
+
+# TRUNK WIRES
+# Trunk nets take a wide rule with double spacing on M6 and M7, and the hook
+# keeps them to those layers. The layers' width table allows 0.032, 0.16 um
+# and wider only, so double width (0.064 um) was routed at the least width
+# as taper, without the rule's spacing, and the routed trunk came 100 ps
+# slower than estimated.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+foreach net [concat [list $clock_net] $::trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set ::top_trunk_nets [lmap net $::trunk_nets {$net getName}]
+source $::env(TOP_TRUNK_ROUTING)
+
+# TREES BELOW THE TAPS
+# The trees behind the clock gates come first. The flow's tree step then
+# builds the root nets' trees, which count the gated trees' delay behind each
+# gate. Built in one step, the gated trees came on top of the balanced gates,
+# up to 650 ps late.
+set base_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+estimate_parasitics -placement
+clock_tree_synthesis {*}$base_args {*}$::env(TOP_GATED_CTS_ARGS) -clk_nets [lmap net $gated_nets {$net getName}]
+
+# EARLY ROOTS
+# A gate whose tree is deeper than the limit moves to the early root on its
+# side, so that its registers come with the rest instead of setting the
+# depth of its whole root's tree: with every gate on the tap roots, the
+# write-bus gates' trees of 246 and 302 ps made the top's registers of three lanes
+# arrive 330 to 420 ps below their taps.
+proc gated_depth {net} {
+  set start [get_property [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0] arrival_max_rise]
+  set deepest 0.0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set deepest [expr {max($deepest, $arrival - $start)}]
+      }
+    }
+  }
+  return $deepest
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set early_gates 0
+foreach net $gated_nets {
+  set depth [gated_depth $net]
+  if {$depth <= $::env(TOP_GATED_DEPTH_LIMIT)} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    set clock_pin [$gate findITerm CLK]
+    set x [microns [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $early_roots [expr {$x < $centre_x ? 0 : 1}]]
+    incr early_gates
+    utl::info FLW 921 [format "Clock gate %s with a tree of %.0f ps moves to an early root." [$gate getName] $depth]
+  }
+}
+set used_roots $root_nets
+foreach net $early_roots {
+  if {[llength [$net getITerms]] > 1} {
+    lappend used_roots $net
+  }
+}
+set ::env(CTS_ARGS) [concat $base_args -clk_nets [list [lmap net $used_roots {$net getName}]]]
+utl::info FLW 920 "Clock trunk: [llength $::trunk_cells] cells, [llength $branch_nets] taps, [llength $sinks] sinks, [llength $gated_nets] gated nets."
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach tap $taps {
+  report_arrival -scene slow -digits 1 [get_pins [lindex $tap 0]/clk]
+}

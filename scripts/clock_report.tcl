@@ -1,0 +1,236 @@
+# Clock arrivals of the whole block at one corner, timed flat: the top's
+# routed netlist with the partitions' routed netlists in place of their
+# abstracts, each with its own extracted parasitics. Every figure is taken
+# from the arrival at the clock port, and the script exits with 1 when a
+# limit is missed or a figure can't be read. A partition's registers count
+# below its tap, the top's below the root of the tree that they hang on.
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL $text"
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# DESIGN
+foreach library $::env(CLOCK_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(CLOCK_NETLISTS) {
+  if {![file exists $netlist]} {
+    puts "FAIL no netlist $netlist"
+    exit 1
+  }
+  read_verilog $netlist
+}
+link_design $::env(CLOCK_TOP)
+read_spef $::env(CLOCK_TOP_SPEF)
+set partitions {}
+foreach {instance spef} $::env(CLOCK_PARTITION_SPEFS) {
+  if {[get_cells -quiet $instance] eq ""} {
+    puts "FAIL no partition $instance in $::env(CLOCK_TOP)"
+    exit 1
+  }
+  read_spef -path $instance $spef
+  lappend partitions $instance
+}
+set ::env(SIGNOFF_MODE) $::env(CLOCK_MODE)
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+set limits $::env(CLOCK_LIMITS)
+set report [open $::env(CLOCK_REPORT) w]
+proc line {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+proc judge {name value limit} {
+  if {$value eq ""} {
+    fail "$name can't be read"
+    line [format "%-28s %10s  limit %6.1f ps  FAIL" $name "unread" $limit]
+  } elseif {$value > $limit} {
+    fail [format "%s %.1f ps over the limit of %.1f ps" $name $value $limit]
+    line [format "%-28s %7.1f ps  limit %6.1f ps  FAIL" $name $value $limit]
+  } else {
+    line [format "%-28s %7.1f ps  limit %6.1f ps  pass" $name $value $limit]
+  }
+}
+
+# CLOCK PORT
+set port [get_ports $::env(CLOCK_PORT)]
+set origin [arrival $port]
+if {$origin eq ""} {
+  puts "FAIL no arrival at the clock port"
+  exit 1
+}
+line "corner $::env(CLOCK_CORNER), mode $::env(CLOCK_MODE), arrivals from the clock port at [format %.1f $origin] ps"
+
+# TAPS
+# A partition's tap arrival is that at the first cells behind its clock pin,
+# the ends of the top's tap net.
+set taps {}
+foreach instance $partitions {
+  set first ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$::env(CLOCK_PORT)]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    set value [arrival $pin]
+    if {$value ne "" && ($first eq "" || $value < $first)} {
+      set first $value
+    }
+  }
+  if {$first eq ""} {
+    fail "no clock arrival behind $instance/$::env(CLOCK_PORT)"
+    dict set taps $instance ""
+  } else {
+    dict set taps $instance [expr {$first - $origin}]
+    line [format "tap %-24s %7.1f ps" $instance [expr {$first - $origin}]]
+  }
+}
+
+# ROOTS
+# A register of the top counts from the root of the top's tree that it hangs
+# on, the first cell on its way up whose name matches the root pattern.
+set roots {}
+proc root_of {net} {
+  global roots origin
+  set visited {}
+  set found ""
+  while {1} {
+    set name [get_full_name $net]
+    if {[dict exists $roots $name]} {
+      set found [dict get $roots $name]
+      break
+    }
+    lappend visited $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {[string match $::env(CLOCK_ROOT_PATTERN) [get_full_name $cell]]} {
+      set value [arrival $driver]
+      if {$value ne ""} {
+        set found [expr {$value - $origin}]
+      }
+      break
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] > 1} {
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"]
+    }
+    if {[llength $inputs] != 1} break
+    set net [get_nets -of_objects $inputs]
+  }
+  foreach name $visited {
+    dict set roots $name $found
+  }
+  return $found
+}
+
+set levels [concat $partitions [list top]]
+foreach level $levels {
+  dict set earliest $level ""
+  dict set latest $level ""
+}
+set deepest_below_tap ""
+set deepest_from_port ""
+set unread 0
+set untapped 0
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level top
+  foreach instance $partitions {
+    if {[string first "$instance/" $name] == 0} {
+      set level $instance
+      break
+    }
+  }
+  set value [arrival $pin]
+  if {$value eq ""} {
+    incr unread
+    continue
+  }
+  incr registers
+  set value [expr {$value - $origin}]
+  if {[dict get $earliest $level] eq "" || $value < [dict get $earliest $level]} {
+    dict set earliest $level $value
+  }
+  if {[dict get $latest $level] eq "" || $value > [dict get $latest $level]} {
+    dict set latest $level $value
+  }
+  if {$deepest_from_port eq "" || $value > $deepest_from_port} {
+    set deepest_from_port $value
+  }
+  set start [expr {$level eq "top" ? [root_of [get_nets -of_objects $pin]] : [dict get $taps $level]}]
+  if {$start eq ""} {
+    incr untapped
+    continue
+  }
+  set below [expr {$value - $start}]
+  if {$deepest_below_tap eq "" || $below > $deepest_below_tap} {
+    set deepest_below_tap $below
+  }
+}
+if {$registers == 0} {
+  fail "no register clock pin with an arrival"
+}
+if {$unread > 0} {
+  fail "$unread register clock pins without an arrival"
+}
+if {$untapped > 0} {
+  fail "$untapped register clock pins on no tap or root"
+}
+
+foreach level $levels {
+  if {[dict get $latest $level] eq ""} {
+    fail "no register arrival in $level"
+    continue
+  }
+  line [format "registers %-18s %7.1f to %7.1f ps" $level [dict get $earliest $level] [dict get $latest $level]]
+}
+line "$registers register clock pins"
+
+# FIGURES
+set tap_values [lsearch -all -inline -not -exact [dict values $taps] ""]
+set spread ""
+set pin_to_tap ""
+if {[llength $tap_values] == [llength $partitions] && [llength $tap_values] > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$tap_values] - [tcl::mathfunc::min {*}$tap_values]}]
+  set pin_to_tap [tcl::mathfunc::max {*}$tap_values]
+}
+judge "tap spread" $spread [dict get $limits tap_spread]
+judge "insertion, pin to tap" $pin_to_tap [dict get $limits pin_to_tap]
+judge "insertion, tap or root to register" $deepest_below_tap [dict get $limits tap_to_register]
+judge "insertion, pin to register" $deepest_from_port [dict get $limits insertion]
+
+set all_early [lsearch -all -inline -not -exact [dict values $earliest] ""]
+set all_late [lsearch -all -inline -not -exact [dict values $latest] ""]
+set overall ""
+if {[llength $all_late] == [llength $levels]} {
+  set overall [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]
+}
+judge "skew overall" $overall [dict get $limits skew]
+foreach level $levels {
+  set skew ""
+  if {[dict get $latest $level] ne ""} {
+    set skew [expr {[dict get $latest $level] - [dict get $earliest $level]}]
+  }
+  judge "skew in $level" $skew [dict get $limits level_skew]
+}
+
+if {[llength $failures]} {
+  line "clock report: [llength $failures] failures"
+  close $report
+  exit 1
+}
+line "clock report: all limits met"
+close $report
+exit 0
