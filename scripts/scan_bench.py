@@ -57,7 +57,7 @@ def read_netlist(path, top):
     return ports, flops, lines
 
 
-def chain_records(report, ports, flops):
+def chain_records(report, ports, flops, through=False):
     chains = report.get("chains")
     if not chains:
         raise ReportError("the report lists no chains")
@@ -92,6 +92,15 @@ def chain_records(report, ports, flops):
                         "stages": [stage["flop"] for stage in stages], "parity": parity,
                         "inverted": int(chain["inverted"])})
 
+    # Ports that no chain of this level uses pass to a partition, whose stand-in
+    # holds one plain stage for each of its chains.
+    if through:
+        used = {record["input"] for record in records}
+        for port in range(width):
+            if port not in used:
+                records.append({"input": port, "output": port, "stages": [], "parity": [],
+                                "inverted": 0, "through": True})
+
     inputs = sorted(record["input"] for record in records)
     if inputs != list(range(width)):
         missing = sorted(set(range(width)) - set(inputs))
@@ -101,8 +110,12 @@ def chain_records(report, ports, flops):
     return records, width
 
 
+def length(record):
+    return len(record["stages"]) or 1
+
+
 def bench(top, ports, records, width):
-    longest = max(len(record["stages"]) for record in records)
+    longest = max(length(record) for record in records)
     cycles = 2 * longest + 8
     text = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", "",
             f"  localparam int CHAINS = {len(records)};",
@@ -126,16 +139,19 @@ def bench(top, ports, records, width):
 
     text.append("  // CHAINS")
     for index, record in enumerate(records):
-        length = len(record["stages"])
-        text.append(f"  wire [{length - 1}:0] state_{index};")
+        if not record["stages"]:
+            continue
+        text.append(f"  wire [{length(record) - 1}:0] state_{index};")
         for stage, name in enumerate(record["stages"]):
             text.append(f"  assign state_{index}[{stage}] = dut.{verilog_name(name)}.QN;")
     text.append("")
     text.append("  localparam int SCAN_INPUT [CHAINS] = '{" + ", ".join(str(r["input"]) for r in records) + "};")
     text.append("  localparam int SCAN_OUTPUT [CHAINS] = '{" + ", ".join(str(r["output"]) for r in records) + "};")
-    text.append("  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(r["stages"])) for r in records) + "};")
+    text.append("  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(length(r)) for r in records) + "};")
     text.append("  localparam bit INVERTED [CHAINS] = '{" + ", ".join(str(r["inverted"]) for r in records) + "};")
     for index, record in enumerate(records):
+        if not record["stages"]:
+            continue
         parity = "".join(str(bit) for bit in reversed(record["parity"]))
         text.append(f"  localparam bit [{len(parity) - 1}:0] PARITY_{index} = {len(parity)}'b{parity};")
     text.append("")
@@ -160,8 +176,9 @@ def bench(top, ports, records, width):
 
     text += ["", "  function automatic void check_states(int last_edge);"]
     for index, record in enumerate(records):
-        length = len(record["stages"])
-        text += [f"    for (int stage = 0; stage < {length}; stage++) begin",
+        if not record["stages"]:
+            continue
+        text += [f"    for (int stage = 0; stage < {length(record)}; stage++) begin",
                  f"      logic expected = pattern({index}, last_edge - stage) ^ PARITY_{index}[stage];",
                  f"      if (state_{index}[stage] !== expected) begin",
                  f"        mismatch({index}, $sformatf(\"stage %0d QN\", stage), state_{index}[stage], expected);",
@@ -210,11 +227,15 @@ def stubs(modules):
     text = ["`timescale 1ns/1ps", ""]
     for name, module in modules.items():
         ports = module["ports"]
+        shifts = {"clk", "scan_in", "scan_out"} <= set(ports)
         text.append(f"module {name} ({', '.join(ports)});")
         for port, description in ports.items():
             width = len(description["bits"])
             vector = f"[{width - 1}:0] " if width > 1 else ""
-            text.append(f"  {description['direction']} {vector}{port};")
+            kind = " reg" if shifts and port == "scan_out" else ""
+            text.append(f"  {description['direction']}{kind} {vector}{port};")
+        if shifts:
+            text.append("  always @(posedge clk) scan_out <= scan_in;")
         text += ["endmodule", ""]
     return "\n".join(text)
 
@@ -236,7 +257,7 @@ def main():
         if report.get("design") != args.top:
             raise ReportError(f"the report is of {report.get('design')}, not {args.top}")
         ports, flops, lines = read_netlist(args.netlist, args.top)
-        records, width = chain_records(report, ports, flops)
+        records, width = chain_records(report, ports, flops, through=bool(args.stubs))
     except (ReportError, KeyError, ValueError) as error:
         sys.exit(f"scan_bench: {error}")
 
@@ -252,8 +273,12 @@ def main():
             stream.write(stubs(modules))
     with open(os.path.join(args.out, "scan_shift_tb.sv"), "w") as stream:
         stream.write(bench(args.top, ports, records, width))
-    print(f"scan_bench: {len(records)} chains, {len(flops)} flops, "
-          f"{min(len(r['stages']) for r in records)} to {max(len(r['stages']) for r in records)} a chain")
+    own = [r for r in records if r["stages"]]
+    print(f"scan_bench: {len(own)} chains, {len(flops)} flops, "
+          f"{min(len(r['stages']) for r in own)} to {max(len(r['stages']) for r in own)} a chain")
+    if len(own) < len(records):
+        print(f"scan_bench: {len(records) - len(own)} ports pass to the partitions, one stand-in stage each; "
+              "the partitions' own chains are flushed by their own runs")
 
 
 if __name__ == "__main__":
