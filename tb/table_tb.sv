@@ -159,13 +159,20 @@ module table_tb;
     expected[lane].push_back(response);
   endfunction
 
-  // A write takes a cycle in which no lane looks up.
+  // A write takes the cycle after cfg_wr_valid, in which no lane looks up and
+  // the write word is still held.
+  bit write_slot;
+
   function automatic void drive();
     bit lookups_left;
     write_t write;
 
     req_valid <= '0;
     cfg_wr_valid <= 1'b0;
+    if (write_slot) begin
+      write_slot = 1'b0;
+      return;
+    end
     cfg_wr_raw <= 1'($urandom);
     cfg_wr_index <= INDEX_BITS'($urandom);
     cfg_wr_word <= random_word();
@@ -189,6 +196,7 @@ module table_tb;
       stored[write.index] = write.raw ? write.word : encap_model_pkg::secded_encode(write.word[ACTION_BITS-1:0]);
       written[write.index] = 1'b1;
       writes_done++;
+      write_slot = 1'b1;
       return;
     end
     for (int lane = 0; lane < LANES; lane++) begin
