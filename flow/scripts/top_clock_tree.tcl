@@ -107,14 +107,16 @@ proc branch {net points master prefix} {
 }
 
 # node NAME X Y MASTER INPUT places one cell on INPUT and counts the
-# inversions from the clock port to the net that it drives.
+# inversions from the clock port to the net that it drives. The net takes a
+# name of its own, because a netlist reader keeps cells and wires in one name
+# space.
 set ::inversions [dict create [$clock_net getName] 0]
 proc node {name x y master input} {
   set inst [trunk_cell $name $x $y $master]
   [$inst findITerm A] connect $input
-  set net [clock_net $name]
+  set net [clock_net ${name}_out]
   [$inst findITerm Y] connect $net
-  dict set ::inversions $name [expr {[dict get $::inversions [$input getName]] + [string match INV* $master]}]
+  dict set ::inversions [$net getName] [expr {[dict get $::inversions [$input getName]] + [string match INV* $master]}]
   lappend ::trunk_cells $inst
   lappend ::trunk_nets $net
   return $net
