@@ -10,10 +10,10 @@ CI_LEVELS := encap_lane tunnel_table capstan_encap
 # Last stage that the flow reaches at each level, and whether it is routed.
 CI_LAST_encap_lane := final
 CI_LAST_tunnel_table := final
-CI_LAST_capstan_encap := place
+CI_LAST_capstan_encap := final
 CI_ROUTED_encap_lane := 1
 CI_ROUTED_tunnel_table := 1
-CI_ROUTED_capstan_encap :=
+CI_ROUTED_capstan_encap := 1
 
 .PHONY: ci ci-function ci-flow ci-early ci-gate
 ci: ci-function ci-flow ci-early ci-gate ci-own
@@ -23,7 +23,7 @@ ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
 
 ci-function-%:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*.function
 
 # FLOW
 ci-flow:
@@ -50,7 +50,7 @@ ci-gate-%: ci-flow
 # A failing check stops the landing unless signoff/pending lists its target
 # name as a key, with the figure and the cause.
 CI_OWN_CHECKS := floorplan-check four-state equiv-lane equiv-table equiv-top \
-  targets-lane targets-table targets-top flat-timing \
+  targets-lane targets-table targets-top flat-timing clock-report \
   scan-shift-lane scan-shift-table scan-shift-top
 
 ci-own: $(foreach check,$(CI_OWN_CHECKS),ci-own-$(check))
