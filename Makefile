@@ -34,7 +34,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) ASAP7_USE_VT='$(VT)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(LAYOUT_FLOW_ARGS)
 
-FLOORPLAN_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl \
+FLOORPLAN_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/port_regions.tcl \
   flow/scripts/pdn.tcl flow/scripts/layout_summary.tcl flow/scripts/report_floorplan.tcl flow/scripts/write_def.tcl
 PLACE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_place.tcl \
   flow/scripts/layout_image.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_count.tcl flow/scripts/scan_report.tcl

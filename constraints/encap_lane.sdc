@@ -51,11 +51,16 @@ set bus_share 0.25
 # Inputs keep 40 ps of hold in hand for the clock paths that only the top
 # sees: 5% OCV on the 170 ps of trunk beyond the common climb on each side,
 # the 15 ps spread of the tap arrivals, and the 5 ps by which flat timing
-# reads hold worse than the partition alone. The long buses keep none,
-# because their 340 um of wire in the top holds far more than that, and a
-# quarter of the period leaves no room for hold cells at SS.
+# reads hold worse than the partition alone.
 set input_hold_margin 40
-set bus_hold_margin 0
+
+# The bus inputs are credited with the minimum delay that the driving end
+# guarantees at its pins. The table's response outputs hold 35 ps past the
+# mean arrival, and the top's write bus measured far more in flat timing.
+# Without a credit a response register needs about 38 ps of hold delay at FF,
+# which is more than a quarter of the period leaves for setup at SS.
+set response_min_delay 35
+set write_min_delay 25
 
 proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
   global outside period input_hold_margin
@@ -82,10 +87,10 @@ budget_outputs [get_ports {egr_valid egr_data[*] egr_keep[*] egr_last}]
 
 # TABLE
 budget_outputs [get_ports {tbl_req_valid tbl_req_index[*]}] $bus_share
-budget_inputs [get_ports {tbl_rsp_valid tbl_rsp_action[*] tbl_rsp_status[*]}] $bus_share $bus_hold_margin
+budget_inputs [get_ports {tbl_rsp_valid tbl_rsp_action[*] tbl_rsp_status[*]}] $bus_share [expr {-$response_min_delay}]
 
 # CONFIGURATION
-budget_inputs [get_ports {cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_hold}] $bus_share $bus_hold_margin
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_hold}] $bus_share [expr {-$write_min_delay}]
 
 # EVENTS
 budget_outputs [get_ports {tbl_drained evt_drop}] $bus_share

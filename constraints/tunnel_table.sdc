@@ -51,11 +51,16 @@ set bus_share 0.25
 # Inputs keep 40 ps of hold in hand for the clock paths that only the top
 # sees: 5% OCV on the 170 ps of trunk beyond the common climb on each side,
 # the 15 ps spread of the tap arrivals, and the 5 ps by which flat timing
-# reads hold worse than the partition alone. The long buses keep none,
-# because their 340 um of wire in the top holds far more than that, and a
-# quarter of the period leaves no room for hold cells at SS.
+# reads hold worse than the partition alone. The lookup requests keep none,
+# because the lane's request outputs have only 14 ps to give at FF.
 set input_hold_margin 40
 set bus_hold_margin 0
+
+# The response outputs hold 35 ps past the mean arrival, which the lanes'
+# response inputs take as their minimum delay. The write bus from the top is
+# credited 25 ps, as at the lanes.
+set response_hold_credit 35
+set write_min_delay 25
 
 proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
   global outside period input_hold_margin
@@ -66,18 +71,18 @@ proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
   set_input_delay {*}$outside -min [expr {-$hold_margin}] $ports
 }
 
-proc budget_outputs {ports {inside 0.5}} {
+proc budget_outputs {ports {inside 0.5} {hold_credit 0}} {
   global outside period
   set_output_delay {*}$outside -max [expr {(1.0 - $inside) * $period}] $ports
-  set_output_delay {*}$outside -min 0 $ports
+  set_output_delay {*}$outside -min [expr {-$hold_credit}] $ports
 }
 
 # LOOKUPS
 budget_inputs [get_ports {req_valid[*] req_index[*]}] $bus_share $bus_hold_margin
-budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}] $bus_share
+budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}] $bus_share $response_hold_credit
 
 # TABLE WRITES
-budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}] $bus_share $bus_hold_margin
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}] $bus_share [expr {-$write_min_delay}]
 
 # RESET AND SCAN
 budget_inputs [get_ports {rst_n scan_en scan_in[*]}]

@@ -359,12 +359,31 @@ within 348 ps.
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every partition port is budgeted at 50% of the period (370 ps) in and out, in
-``func``, and at 50% of 5 ns in ``shift``, with minimum delays of 0. The
-figure comes from the top's longest wire, lane 0 to the table through the
-south strip, about 340 um. The estimate below takes RVT cells at SS from the
-kit's tables and the kit's resistance and capacitance per micron, with the
-wire on M4 and M6 in three segments of about 115 um.
+Partition ports are budgeted from the mean clock arrival at the partition's
+port registers, at each corner. Most ports keep 50% of the period (370 ps)
+inside the partition in ``func`` and 50% of 5 ns in ``shift``. The buses that
+run between lanes and table, and the write buses from the top, keep only a
+quarter of the period inside each partition, because the top's wire takes the
+rest.
+
+====================================  ============  =============  ===========
+ports                                 inside        minimum delay  hold margin
+====================================  ============  =============  ===========
+lane response inputs ``tbl_rsp_*``    185 ps        +35 ps         none
+write inputs (lane ``cfg_*``,         185 ps        +25 ps         none
+table ``cfg_wr_*``)
+table request inputs ``req_*``        185 ps        0              none
+table response outputs ``rsp_*``      185 ps        holds 35 ps    --
+bus outputs (lane ``tbl_req_*``,      185 ps        0              --
+``tbl_drained``, ``evt_drop``)
+other inputs                          370 ps        0              40 ps
+other outputs                         370 ps        0              --
+====================================  ============  =============  ===========
+
+The quarter share comes from the top's longest wire, lane 0 to the table
+through the south strip, about 340 um. Our first estimate took RVT cells at
+SS from the kit's tables, with the wire on M4 and M6 in three segments of
+about 115 um.
 
 ==================================================  =========
 part of the path                                    estimate
@@ -374,15 +393,25 @@ three BUFx4 segments (75 ps each) and wire          260 ps
 table input and setup                               55 ps
 ==================================================  =========
 
-The outside of the table's input is the lane's part and the wire, about 350 ps
-against the 370 ps budget. The outside of the lane's output is the wire and
-the table's part, about 315 ps. The whole path is about 405 ps, and with the
-22 ps uncertainty and about 65 ps of derate (47 ps on the clock, 20 ps on the
-data) it leaves some 250 ps for skew between the two partitions' port
-registers. The input side has only 20 ps to spare on RVT repeaters, so faster
-repeaters are used on these wires first, and the retiming fallback is the next
-step. Flat timing with extracted parasitics is the final judge. Slack on these
-paths: to be measured.
+Flat timing of the placed top measured more. The table's response to lane 1
+crosses 449 ps of top wire and five repeaters, against the 370 ps that two
+quarter shares leave, so the top's wire leaves no room for a larger
+partition share until the top is routed and repaired.
+
+The hold budget of a bus is split the same way at both ends. Without a
+credit, a response register in the lane needs about 38 ps of data delay at FF
+(the clock's own derate spread and the 8 ps uncertainty, plus the register's
+hold time), which takes three hold cells and more than a quarter period at
+SS leaves for setup. The table's response outputs reached their pins 38 ps
+after the hold requirement at FF without any hold cell (table-10), and still
+20 ps after it with a 25 ps promise. The table therefore promises that they
+hold 35 ps past its mean arrival (an output minimum delay of -35 ps), and the
+lane takes 35 ps as the minimum delay of those inputs. The top's write bus is
+credited 25 ps at both partitions, because flat timing measured at least
+53 ps of hold slack at FF on every top-to-lane path with that credit in
+place. The lane's request outputs have only 14 ps to give at FF, so the
+table's request inputs take no credit. The 8 ps hold uncertainty stays at
+both ends.
 
 Targets
 -------

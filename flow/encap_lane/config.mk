@@ -24,7 +24,8 @@ export LANE_SRAM_BOTTOM = 55
 export LANE_SRAM_CHANNEL = 6.48
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/encap_lane_pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# Scan flops first, then the regions of the bus port registers.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/encap_lane_regions.tcl
 # Before placement the stock floorplan repair sizes for wires of no length, and
 # placement removes these buffers and rebuilds them anyway.
 export REMOVE_ABC_BUFFERS = 1

@@ -9,4 +9,4 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # REPAIR
 # Hold is repaired at the slow and the fast corner with a margin for the
 # difference between estimated and extracted wires.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
