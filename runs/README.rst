@@ -75,7 +75,21 @@ ci-2     top           placement   -82.4   -2502   +6.1     --        --   8,306
 lane-10  encap_lane    final       -37.9   -12019  -9.4     --        0    12,114  77,078
 lane-10  encap_lane    sign-off    -30.0   -4713   -12.5    --        --   12,114  77,078
 table-10 tunnel_table  final       -66.4   -19126  -0.8     --        0    --      9,476
-top-13   top           placement   +44.4   0       +8.4     --        --   --      53,820
+top-21   top           placement   +44.4   0       +8.4     --        --   --      53,820
+top-12   top           placement   -86.5   -3440   +3.7     --        --   8,353   --
+top-17   top           route       -146.0  -24147  -94.4    0         --   13,443  --
+top-17   top           final       -200.0  -69271  -86.9    --        0    13,560  --
+top-18   top           route       -548.3  -1.6e5  -93.8    0         --   13,567  --
+top-19   top           final       -238.4  -1.7e5  -32.4    --        0    10,222  77,768
+top-22   top           final       -242.5  -1.2e5  -1.7     --        0    10,083  75,856
+part-1   encap_lane    final       -8.5    -1539   +7.3     --        0    --      77,375
+part-1   encap_lane    sign-off    -9.6    --      --       --        --   --      77,375
+part-4   encap_lane    final       -8.7    -2222   +5.7     --        0    --      77,150
+part-4   encap_lane    sign-off    -6.4    --      +2.2     --        --   --      77,150
+part-2   tunnel_table  route       -360.2  --      --       --        --   --      10,105
+part-3   tunnel_table  final       -61.2   -16402  +6.2     --        0    --      9,595
+part-4   tunnel_table  final       -37.7   -5411   +3.6     --        0    --      9,383
+part-4   tunnel_table  sign-off    -18.8   --      +0.9     --        --   --      9,383
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -90,9 +104,20 @@ Records
   for figure, and the gate read no router violation at either.
 
 * ``rtl_timing.rst``: the RTL changes for the bus ports, ``tbl_drained``,
-  the top's counters and the assertions (lane-10, table-10, top-13; the
+  the top's counters and the assertions (lane-10, table-10, top-21; the
   lane's sign-off row is ``--only slack``). Run targets-2 repeats the target
   checks and flat timing on them at commit addb441.
+* ``top_routing.rst``: the top's scan chains, H-tree, routing, routed repair
+  and GDS (top-12 to top-19, on the partitions of lane-9 and table-9 and the
+  top RTL before the counter change); top-22 is the same flow in the main
+  build on the RTL of lane-10 and table-10, whose sign-off run stopped in
+  five checks on a cell and a wire of one name (fixed since).
+* ``partition_closure.rst``: bus port registers in regions beside their pins
+  and the hold budget of each bus split between its ends (part-1 to part-4;
+  sign-off rows are ``--only slack,electrical``; part-1's hold passed there
+  without a figure in its record).
+* ``mutants_coverage.rst``: tests for the table's surviving mutants, the
+  table's own bench, and coverage at every level.
 * ``targets.rst``: the target checks and flat timing (run targets-1, ``make
   targets`` and ``make flat-timing`` at commit c24505c, on the routed lane-9
   and table-9 and on the top placed as in ci-2).

@@ -1,9 +1,9 @@
 RTL fixes for sign-off and the top's placement
 =============================================
 
-Runs lane-10, table-10, top-12 and top-13 take the RTL changes below through
+Runs lane-10, table-10, top-20 and top-21 take the RTL changes below through
 ``make lane``, ``make table`` and ``make top-place`` (three threads for
-lane-10, four for table-10, one for top-12 and two for top-13). The
+lane-10, four for table-10, one for top-20 and two for top-21). The
 partitions' bus ports keep a quarter of the period inside the partition, as
 before. Each change passed the
 bench's twelve runs (``signoff run signoff/capstan_encap.toml --only
@@ -71,7 +71,7 @@ bank now takes its own copy of the reset, and registers the egress packet and
 byte events at the bank, as it already did for the ingress events. The
 counters leave reset one cycle later and count egress events one cycle later.
 
-That left the byte counts' own adder trees (top-12, -36.1 ps)::
+That left the byte counts' own adder trees (top-20, -36.1 ps)::
 
     Startpoint: g_egress[1].u_egress_count.partial[5][2]$_DFF_P_
     Endpoint: g_egress[1].u_egress_count.bytes[6]$_DFF_P_
@@ -107,7 +107,7 @@ lane cells                 70,451                  77,078
 table placed WNS           -50.2 (ci-1)            -38.3 (table-10)
 table final WNS / TNS      -77.8 / -4,340          -66.4 / -19,126
 table final hold           +4.2                    -0.8
-top placed WNS / TNS       -82.4 (ci-1)            +44.4 / 0 (top-13)
+top placed WNS / TNS       -82.4 (ci-1)            +44.4 / 0 (top-21)
 top placed hold            +4.0 (top-11)           +8.4
 =========================  ======================  =====================
 
