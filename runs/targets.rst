@@ -229,3 +229,41 @@ Not checked
   recovery and pulse width are not reported.
 * The partitions' drop is the flow's estimate at a fixed activity, not the
   workload's.
+
+Flat timing of the routed top
+-----------------------------
+
+``make flat-timing`` on the routed top of run top-22, with the routed
+partitions of lane-10 and table-10 and their extracted parasitics in every
+copy (the partitions' RTL is the frozen one, their layouts precede the
+closure runs part-1 to part-4). The clock now runs through the top's H-tree.
+
+==================  ==========  ==========  ==========
+group               setup SS    hold SS     hold FF
+==================  ==========  ==========  ==========
+whole design        -242.5      -18.9       -14.9
+lane to top         -67.6       +109.4      +33.8
+lane to table       +28.6       +266.1      +114.3
+table to lane       -128.7      +34.1       +13.4
+top to lane         -163.5      +22.3       +5.5
+top to table        -133.9      +225.8      +95.9
+==================  ==========  ==========  ==========
+
+Worst paths (``build/flat/*.rpt``)::
+
+    setup func SS   addr_stage[8] -> table_wr_index[8]                          -242.5
+    setup top>lane  lane_wr_data[119] -> u_lane3/u_templates.write_data[119]    -163.5
+    setup tbl>lane  u_table/g_replica[0].u_replica.rsp_action[96]
+                      -> u_lane0/u_lookup.response_action[96]                   -128.7
+    hold func FF    g_egress[1].u_skid.out_data[428] -> egr_data[940]           -14.9
+    hold top>lane   g_ingress[2].g_data.u_skid.out_data[355]
+                      -> u_lane2/u_ingress.out_data[355]                          +5.5
+    hold tbl>lane   u_table/g_replica[3].u_replica.rsp_action[2]
+                      -> u_lane3/u_lookup.response_action[2]                     +13.4
+
+Every cross-partition hold group passes at both corners, with 5.5 ps left on
+the top's ingress skids into the lanes at FF. Setup misses come from the
+top's own registers, whose roots stand 413 ps below the taps with 195 ps of
+skew among them (``make clock-report``), so that the top launches late into
+the lanes and the table and captures early from them. Shift mode reads the
+same hold figures and passes setup (+973.8 ps).
