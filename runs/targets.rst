@@ -264,6 +264,8 @@ Worst paths (``build/flat/*.rpt``)::
 Every cross-partition hold group passes at both corners, with 5.5 ps left on
 the top's ingress skids into the lanes at FF. Setup misses come from the
 top's own registers, whose roots stand 413 ps below the taps with 195 ps of
-skew among them (``make clock-report``), so that the top launches late into
-the lanes and the table and captures early from them. Shift mode reads the
+skew among them (``make clock-report``), and from the write and response
+buses, whose registers at the two ends of a 400 um wire see that skew. The
+table's own tree is also 140 ps shallower than the lanes' (mean 197.9 against
+338.8 ps at SS), which the taps do not make up. Shift mode reads the
 same hold figures and passes setup (+973.8 ps).
