@@ -54,13 +54,10 @@ set bus_share 0.25
 # reads hold worse than the partition alone.
 set input_hold_margin 40
 
-# The bus inputs are credited with the minimum delay that the driving end
-# guarantees at its pins. The table's response outputs hold 35 ps past the
-# mean arrival, and the top's write bus measured far more in flat timing.
-# Without a credit a response register needs about 38 ps of hold delay at FF,
-# which is more than a quarter of the period leaves for setup at SS.
-set response_min_delay 35
-set write_min_delay 25
+# The bus inputs keep no hold margin. Their minimum delay stays at 0, the
+# sign-off limit for every input, although the table's response outputs hold
+# 35 ps past the mean arrival.
+set bus_hold_margin 0
 
 proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
   global outside period input_hold_margin
@@ -87,10 +84,10 @@ budget_outputs [get_ports {egr_valid egr_data[*] egr_keep[*] egr_last}]
 
 # TABLE
 budget_outputs [get_ports {tbl_req_valid tbl_req_index[*]}] $bus_share
-budget_inputs [get_ports {tbl_rsp_valid tbl_rsp_action[*] tbl_rsp_status[*]}] $bus_share [expr {-$response_min_delay}]
+budget_inputs [get_ports {tbl_rsp_valid tbl_rsp_action[*] tbl_rsp_status[*]}] $bus_share $bus_hold_margin
 
 # CONFIGURATION
-budget_inputs [get_ports {cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_hold}] $bus_share [expr {-$write_min_delay}]
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_hold}] $bus_share $bus_hold_margin
 
 # EVENTS
 budget_outputs [get_ports {tbl_drained evt_drop}] $bus_share

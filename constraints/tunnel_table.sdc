@@ -57,10 +57,9 @@ set input_hold_margin 40
 set bus_hold_margin 0
 
 # The response outputs hold 35 ps past the mean arrival, which the lanes'
-# response inputs take as their minimum delay. The write bus from the top is
-# credited 25 ps, as at the lanes.
+# response inputs may not count on, since the sign-off limit holds every
+# minimum input delay at 0 or below.
 set response_hold_credit 35
-set write_min_delay 25
 
 proc budget_inputs {ports {inside 0.5} {hold_margin ""}} {
   global outside period input_hold_margin
@@ -82,7 +81,7 @@ budget_inputs [get_ports {req_valid[*] req_index[*]}] $bus_share $bus_hold_margi
 budget_outputs [get_ports {rsp_valid[*] rsp_action[*] rsp_status[*]}] $bus_share $response_hold_credit
 
 # TABLE WRITES
-budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}] $bus_share [expr {-$write_min_delay}]
+budget_inputs [get_ports {cfg_wr_valid cfg_wr_raw cfg_wr_index[*] cfg_wr_word[*]}] $bus_share $bus_hold_margin
 
 # RESET AND SCAN
 budget_inputs [get_ports {rst_n scan_en scan_in[*]}]

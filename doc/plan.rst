@@ -397,8 +397,8 @@ rest.
 ====================================  ============  =============  ===========
 ports                                 inside        minimum delay  hold margin
 ====================================  ============  =============  ===========
-lane response inputs ``tbl_rsp_*``    185 ps        +35 ps         none
-write inputs (lane ``cfg_*``,         185 ps        +25 ps         none
+lane response inputs ``tbl_rsp_*``    185 ps        0              none
+write inputs (lane ``cfg_*``,         185 ps        0              none
 table ``cfg_wr_*``)
 table request inputs ``req_*``        185 ps        0              none
 table response outputs ``rsp_*``      185 ps        holds 35 ps    --
@@ -426,20 +426,16 @@ crosses 449 ps of top wire and five repeaters, against the 370 ps that two
 quarter shares leave, so the top's wire leaves no room for a larger
 partition share until the top is routed and repaired.
 
-The hold budget of a bus is split the same way at both ends. Without a
-credit, a response register in the lane needs about 38 ps of data delay at FF
-(the clock's own derate spread and the 8 ps uncertainty, plus the register's
-hold time), which takes three hold cells and more than a quarter period at
-SS leaves for setup. The table's response outputs reached their pins 38 ps
-after the hold requirement at FF without any hold cell (table-10), and still
-20 ps after it with a 25 ps promise. The table therefore promises that they
-hold 35 ps past its mean arrival (an output minimum delay of -35 ps), and the
-lane takes 35 ps as the minimum delay of those inputs. The top's write bus is
-credited 25 ps at both partitions, because flat timing measured at least
-53 ps of hold slack at FF on every top-to-lane path with that credit in
-place. The lane's request outputs have only 14 ps to give at FF, so the
-table's request inputs take no credit. The 8 ps hold uncertainty stays at
-both ends.
+The hold budget of a bus is not split between its ends. Without a credit, a
+response register in the lane needs about 38 ps of data delay at FF (the
+clock's own derate spread and the 8 ps uncertainty, plus the register's hold
+time), which takes three hold cells and more than a quarter period at SS
+leaves for setup. The table's response outputs hold 35 ps past its mean
+arrival (an output minimum delay of -35 ps), which they met without any hold
+cell in table-10. A lane may not count on it, because the sign-off limits
+hold every minimum input delay at 0 or below, so the lane's response and
+write inputs keep a minimum delay of 0 and their hold cells. Flat timing
+across both levels reads the real margin of each bus.
 
 Targets
 -------
