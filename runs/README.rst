@@ -118,6 +118,9 @@ Records
   without a figure in its record).
 * ``mutants_coverage.rst``: tests for the table's surviving mutants, the
   table's own bench, and coverage at every level.
+* ``top_signoff.rst``: the top's first whole sign-off run (top-22), which
+  stopped in the checks that read its routed netlist on a cell and a net of
+  one name, and had no verdict when the session ended.
 * ``targets.rst``: the target checks and flat timing (run targets-1, ``make
   targets`` and ``make flat-timing`` at commit c24505c, on the routed lane-9
   and table-9 and on the top placed as in ci-2).
