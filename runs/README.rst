@@ -90,6 +90,9 @@ part-2   tunnel_table  route       -360.2  --      --       --        --   --   
 part-3   tunnel_table  final       -61.2   -16402  +6.2     --        0    --      9,595
 part-4   tunnel_table  final       -37.7   -5411   +3.6     --        0    --      9,383
 part-4   tunnel_table  sign-off    -18.8   --      +0.9     --        --   --      9,383
+ci-4     encap_lane    final       -35.2   --      -10.0    --        0    --      --
+ci-4     tunnel_table  final       -47.7   --      +0.6     --        0    --      --
+ci-4     top           final       -130.3  --      -101.7   --        0    --      --
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -118,6 +121,9 @@ Records
   without a figure in its record).
 * ``mutants_coverage.rst``: tests for the table's surviving mutants, the
   table's own bench, and coverage at every level.
+* ci-4 is the CI run of commit ffc59f5 on a clean clone (2,813 s, exit 0),
+  the first with every level through detailed routing and the bus inputs'
+  minimum delay back at 0.
 * ``top_signoff.rst``: the top's first whole sign-off run (top-22), which
   stopped in the checks that read its routed netlist on a cell and a net of
   one name, and had no verdict when the session ended.
