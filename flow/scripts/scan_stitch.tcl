@@ -4,6 +4,9 @@
 # ports are. Where the ports stand on opposite edges a chain runs straight
 # across its strip. Where they share an edge it goes out along the strip's
 # western half and comes back along its eastern half.
+#
+# With SCAN_ORDER = clock_gate the chains follow the clock gates instead (see
+# CHAINS BY CLOCK GATE below).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set longest_chain 300
@@ -62,24 +65,157 @@ set same_edge [expr {abs($in_y - $out_y) < [$core dy] / 2}]
 set away_from_inputs [expr {$in_y < [$core yMin] + [$core dy] / 2 ? "-increasing" : "-decreasing"}]
 set toward_outputs [expr {$out_y < $in_y ? "-decreasing" : "-increasing"}]
 
+# CHAINS BY CLOCK GATE
+# A shift path from one gated branch of the tree to another shares the tree
+# only above the gates, so 5% OCV on the rest of both branches costs it hold
+# cells at nearly every such step. Each gate's flops are therefore chained
+# together, nearest first, and the gates are visited from the scan inputs'
+# side toward the outputs'. The one long sequence is then cut into chains of
+# equal count, so a chain steps from one gate to another only where the
+# sequence does and at its two ends.
+proc clock_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver NULL
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return clock_root
+}
+
+proc nearest_first {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    lassign $flop inst x y
+  }
+  return $order
+}
+
+proc port_mean {block names} {
+  set x 0
+  set y 0
+  foreach name $names {
+    lassign [port_centre $block $name] port_x port_y
+    set x [expr {$x + $port_x / [llength $names]}]
+    set y [expr {$y + $port_y / [llength $names]}]
+  }
+  return [list $x $y]
+}
+
+proc nearest_to {flops x y count} {
+  set ranked {}
+  foreach flop $flops {
+    lappend ranked [list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] $flop]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc without {flops taken} {
+  set kept {}
+  foreach flop $flops {
+    if {![dict exists $taken [lindex $flop 0]]} {
+      lappend kept $flop
+    }
+  }
+  return $kept
+}
+
+# The first and the last flop of each chain stand next to its ports, because
+# scan_out and scan_in keep half the period inside the partition, and a chain
+# end far from them missed setup by 73 ps after the tree.
+proc chains_by_clock_gate {block flops chains scan_inputs scan_outputs toward_outputs} {
+  lassign [port_mean $block $scan_inputs] x y
+  set heads [lsort -integer -index 1 [nearest_to $flops $x $y $chains]]
+  set taken [dict create]
+  foreach flop $heads {
+    dict set taken [lindex $flop 0] 1
+  }
+  set flops [without $flops $taken]
+  lassign [port_mean $block $scan_outputs] out_x out_y
+  set tails [lsort -integer -index 1 [nearest_to $flops $out_x $out_y $chains]]
+  foreach flop $tails {
+    dict set taken [lindex $flop 0] 1
+  }
+  set flops [without $flops $taken]
+
+  set gates {}
+  foreach flop $flops {
+    dict lappend gates [clock_gate_of [lindex $flop 0]] $flop
+  }
+  set centres {}
+  dict for {gate members} $gates {
+    set sum 0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 2]}]
+    }
+    lappend centres [list $gate [expr {$sum / [llength $members]}]]
+  }
+
+  set sequence {}
+  foreach centre [lsort -real $toward_outputs -index 1 $centres] {
+    set order [nearest_first [dict get $gates [lindex $centre 0]] $x $y]
+    lappend sequence {*}$order
+    lassign [lindex $order end] inst x y
+  }
+
+  set orders {}
+  set count [llength $sequence]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    lappend orders [concat [list [lindex $heads $chain]] [lrange $sequence $first $last] [list [lindex $tails $chain]]]
+  }
+  utl::info FLW 907 "Scan: [dict size $gates] clock gates, chains cut from one sequence through them."
+  return $orders
+}
+
 set flops [lsort -integer -index 1 $flops]
-set start 0
-set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {($chain + 1) * $count / $chains}]
-  set strip [lrange $flops $start [expr {$end - 1}]]
-  set start $end
-  if {$same_edge} {
-    set half [expr {[llength $strip] / 2}]
-    set outward [lsort -integer $away_from_inputs -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set inward [lsort -integer [expr {$away_from_inputs eq "-increasing" ? "-decreasing" : "-increasing"}] -index 2 [lrange $strip $half end]]
-    lappend orders [concat $outward $inward]
-  } else {
-    lappend orders [lsort -integer $toward_outputs -index 2 $strip]
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_gate"} {
+  set orders [chains_by_clock_gate $block $flops $chains $scan_inputs $scan_outputs $toward_outputs]
+} else {
+  set start 0
+  set orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $count / $chains}]
+    set strip [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+    if {$same_edge} {
+      set half [expr {[llength $strip] / 2}]
+      set outward [lsort -integer $away_from_inputs -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+      set inward [lsort -integer [expr {$away_from_inputs eq "-increasing" ? "-decreasing" : "-increasing"}] -index 2 [lrange $strip $half end]]
+      lappend orders [concat $outward $inward]
+    } else {
+      lappend orders [lsort -integer $toward_outputs -index 2 $strip]
+    }
   }
 }
 
-# Ports are matched to strips by their x order.
+# Ports are matched to chains by their x order.
 set inputs_west_to_east [lsort -command {apply {{a b} {
   expr {[lindex [port_centre [ord::get_db_block] $a] 0] - [lindex [port_centre [ord::get_db_block] $b] 0]}
 }}} $scan_inputs]
