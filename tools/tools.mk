@@ -10,9 +10,16 @@ THREADS ?= 4
 # LAYOUT OPTIONS
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # its leaves aim at 37.5 ps of slew unless -max_slew says otherwise. At 55 ps
-# (SS) the lane's tree is two levels shallower, and the slew stays near 40 ps
+# (SS) the lane's tree was two levels shallower, and the slew stays near 40 ps
 # at TT, under the 60 ps that sign-off allows.
 LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 40 -max_slew 55'
+
+# The lane aims at 40 ps. At 55 ps its bus port registers hung on clock gates
+# fed by one buffer over 90 um of bare wire, whose delay does not scale with
+# the corner, so those registers clocked 20 ps early at SS and 10 to 15 ps
+# late at FF against the registers' mean, and their hold cells cost setup.
+# At 40 ps that wire is buffered, for 12 ps more latency at SS.
+LAYOUT_FLOW_ARGS_encap_lane := CTS_ARGS='-max_skew 40 -max_slew 40'
 
 # The routed repair hook of the ECO stage, and the hold slack (ps) that it
 # aims at on extracted wires. The lane aims at none, because its 5 ps cost
