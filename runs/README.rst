@@ -93,6 +93,16 @@ part-4   tunnel_table  sign-off    -18.8   --      +0.9     --        --   --   
 ci-4     encap_lane    final       -35.2   --      -10.0    --        0    --      --
 ci-4     tunnel_table  final       -47.7   --      +0.6     --        0    --      --
 ci-4     top           final       -130.3  --      -101.7   --        0    --      --
+close-0  encap_lane    clock tree  -25.4   -4674   -14.6    --        --   11,753  71,529
+close-0  encap_lane    final       -35.2   -6481   -10.0    --        0    11,994  75,090
+close-1  encap_lane    clock tree  -21.1   -2350   -12.2    --        --   11,281  63,939
+close-1  encap_lane    final       -21.6   -2056   -15.3    --        0    11,448  66,441
+close-1  encap_lane    sign-off    -24.3   -2704   -15.2    --        --   11,448  66,441
+close-2  encap_lane    final       -6.4    -63     -12.4    --        --   11,499  66,552
+close-2  encap_lane    sign-off    -17.0   -362    -7.2     --        --   11,499  66,552
+close-3  encap_lane    clock tree  -11.1   -419    -12.0    --        --   11,309  63,502
+close-3  encap_lane    final       -16.4   -1010   -5.0     --        0    11,501  66,910
+close-3  encap_lane    sign-off    -12.9   -454    -9.4     --        --   11,501  66,910
 =======  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -127,6 +137,10 @@ Records
 * ``top_signoff.rst``: the top's first whole sign-off run (top-22), which
   stopped in the checks that read its routed netlist on a cell and a net of
   one name, and had no verdict when the session ended.
+* ``lane_closure.rst``: the lane's scan chains stitched by clock gate and
+  its tree's slew aim at 40 ps (close-0 is main at commit ae57218 in the
+  same session, close-1 to close-3 the changes; sign-off rows are
+  ``--only slack,electrical``).
 * ``targets.rst``: the target checks and flat timing (run targets-1, ``make
   targets`` and ``make flat-timing`` at commit c24505c, on the routed lane-9
   and table-9 and on the top placed as in ci-2).
