@@ -170,9 +170,12 @@ Open
 ----
 
 * Setup and hold of the bus inputs. In close-3 the response registers still
-  clock about 16 ps early at SS against the reference. Closing them needs
-  their clock to track the mean at both corners, or a bus budget that the
-  top's wires allow, which the plan does not give today.
+  clock about 16 ps early at SS against the reference. On the routed close-3
+  (one session at both corners), 118 of the 243 bus ends would meet both
+  with their hold cells shared out anew, and the other 125 fall short by up
+  to 9.7 ps of SS delay. Closing them needs their clock to track the mean at
+  both corners, or a bus budget that the top's wires allow, which the plan
+  does not give today.
 * The close-0 sign-off was not run in this session. Close-0's flow figures
   equal run ci-4's.
 * Flat timing was not run on the new lane, and the table and the top were
