@@ -175,7 +175,8 @@ Open
   with their hold cells shared out anew, and the other 125 fall short by up
   to 9.7 ps of SS delay. Closing them needs their clock to track the mean at
   both corners, or a bus budget that the top's wires allow, which the plan
-  does not give today.
+  does not give today. Close-3 with more rounds of the routed repair gave
+  the same figures, because its second and third rounds were undone.
 * The close-0 sign-off was not run in this session. Close-0's flow figures
   equal run ci-4's.
 * Flat timing was not run on the new lane, and the table and the top were
