@@ -44,7 +44,7 @@ The lane has 47 clock gates, and the tree reaches them about 175 to 230 ps
 before the registers, so two neighbours behind different gates share only
 the trunk above the gates. The 5% derates then act on the rest of both
 branches, and a flop-to-flop shift path with no logic misses hold by a few
-ps. The chains were cut into strips one site wide by x, and the bit-sliced
+ps. The chains were cut into strips about 1 um wide by x, and the bit-sliced
 FIFOs put the same bit of ten gated entries side by side, so two steps in
 three crossed a gate.
 
@@ -75,7 +75,7 @@ maximum leaves a quarter of the period (185 ps), both counted from the
 register nearest the mean arrival, with the whole latency of both clock
 paths derated and no common path credited. At SS the derates alone take
 about 30 ps of the setup budget, and at FF a bus input needs about 32 ps of
-data delay for hold. With both registers on the mean that leaves about
+data delay for hold. With the register on the mean that leaves about
 30 ps to spare after the hold cells, whose delay is about 2.2 times larger
 at SS than at FF.
 
@@ -91,10 +91,10 @@ response registers stand about 20 ps early at SS and 10 to 15 ps late at FF
     response_action[60]          SS early 247.3  FF late  184.6 ps
 
 Setup loses the early arrival at SS, and the hold cells that make up for the
-late arrival at FF cost about twice their FF delay in setup. Delay added to
-these branches with cells does not help, because it moves both corners
-nearly alike. Delay taken out of the bare wire does, by about 1.2 ps of
-margin for each ps.
+late arrival at FF cost about twice their FF delay in setup. Cell delay
+added to these branches does not help, because the hold cells it then needs
+cost as much setup as it gives. Delay taken out of the bare wire does, by
+about 1.2 ps of margin for each ps.
 
 We measured each tree setting on close-1's placement before repair, as the
 worst margin of setup slack over the SS delay that the hold cells need
