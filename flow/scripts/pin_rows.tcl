@@ -113,3 +113,12 @@ proc place_pin_row {names edge from to} {
     incr index
   }
 }
+
+# Bits of lane LANE in a bus of WIDTH bits a lane.
+proc lane_bits {bus lane width} {
+  set names {}
+  for {set bit [expr {$width * $lane}]} {$bit < $width * ($lane + 1)} {incr bit} {
+    lappend names $bus\[$bit\]
+  }
+  return $names
+}

@@ -2,15 +2,6 @@ source $::env(FLOW_SCRIPTS)/pin_rows.tcl
 
 set height [dbu_to_um [[[ord::get_db_block] getDieArea] yMax]]
 
-# Bits of lane LANE in a bus of WIDTH bits a lane.
-proc lane_bits {bus lane width} {
-  set names {}
-  for {set bit [expr {$width * $lane}]} {$bit < $width * ($lane + 1)} {incr bit} {
-    lappend names $bus\[$bit\]
-  }
-  return $names
-}
-
 # LOOKUP BUSES
 # Lanes 0 to 2 come through the south strip and meet the lowest part of the
 # west edge, and the last lane crosses its channel just above them.

@@ -27,6 +27,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # placement removes these buffers and rebuilds them anyway.
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/tunnel_table_macros.tcl
+# The port regions are drawn against the placed SRAM columns.
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/tunnel_table_regions.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
