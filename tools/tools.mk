@@ -13,6 +13,10 @@ THREADS ?= 4
 # (SS) the lane's tree is two levels shallower, and the slew stays near 40 ps
 # at TT, under the 60 ps that sign-off allows.
 LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 40 -max_slew 55'
+# The table's tree is bounded at 20 ps. Its worst path into the response
+# registers read -6.1 ps on extracted wires at 40 ps and +13.2 ps at 20 ps,
+# and its timing view's minimum period fell to 727 ps at SS.
+LAYOUT_FLOW_ARGS_tunnel_table := CTS_ARGS='-max_skew 20 -max_slew 55'
 
 # The routed repair hook of the ECO stage, and the hold slack (ps) that it
 # aims at on extracted wires. The lane aims at none, because its 5 ps cost
