@@ -29,10 +29,12 @@ endef
 # timed LEVEL,STAGE,COMMANDS appends the stage's time to build/LEVEL/times.txt.
 timed = start=$$(date +%s) && $(3) && echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/times.txt
 
+# A level may set its own layout options (LAYOUT_FLOW_ARGS_LEVEL).
+layout_args = $(or $(LAYOUT_FLOW_ARGS_$(1)),$(LAYOUT_FLOW_ARGS))
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) ASAP7_USE_VT='$(VT)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  $(LAYOUT_FLOW_ARGS)
+  $(call layout_args,$(1))
 
 FLOORPLAN_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/port_regions.tcl \
   flow/scripts/pdn.tcl flow/scripts/layout_summary.tcl flow/scripts/report_floorplan.tcl flow/scripts/write_def.tcl
@@ -120,7 +122,7 @@ build/$(1)/place.def: build/$(1)/place.stamp build/$(1)/floorplan.def
 # CLOCK TREE
 # The tree starts from the repaired placement, which the stock tree step would skip.
 build/$(1)/cts.stamp: build/$(1)/place.stamp FORCE
-	$$(call stamp,$$@,$$< flow/$(1)/cts.mk constraints/$(1).sdc $(CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE))
+	$$(call stamp,$$@,$$< flow/$(1)/cts.mk constraints/$(1).sdc $(CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,$(1)))
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp build/$(1)/place.def
 	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
