@@ -17,96 +17,97 @@ counts the global route's edges short of tracks, DRC the router's violations
 and the kit deck's markers. Area is the standard-cell area without taps,
 cells the standard cells without taps.
 
-=========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
-run        level         stage       WNS ps  TNS ps  hold ps  overflow  DRC  area    cells
-                                                                             um2
-=========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
-table-1    tunnel_table  synthesis   +2      0       --       --        --   851     5,644
-lane-1     encap_lane    synthesis   +2      0       --       --        --   8,838   52,429
-table-2    tunnel_table  placement   +37.4   0       +3.8     --        --   1,095   7,660
-table-3    tunnel_table  placement   +36.2   0       +2.2     --        --   1,184   8,356
-table-4    tunnel_table  placement   +38.1   0       +2.6     --        --   1,171   8,071
-lane-2     encap_lane    placement   +24.8   0       +5.6     --        --   10,758  58,961
-lane-3     encap_lane    placement   +28.6   0       +4.2     --        --   10,732  58,542
-lane-4     encap_lane    synthesis   +1      0       --       --        --   8,847   52,265
-lane-4     encap_lane    placement   +37.4   0       +5.2     --        --   10,749  58,508
-table-5    tunnel_table  synthesis   +2      0       --       --        --   858     5,722
-table-5    tunnel_table  placement   +38.4   0       +1.7     --        --   1,180   8,392
-lane-5     encap_lane    synthesis   +1      0       --       --        --   8,858   52,458
-lane-5     encap_lane    placement   -12.8   -16.9   +5.4     --        --   10,743  58,525
-top-1      top           synthesis   -6      --      --       --        --   5,460   35,950
-top-2      top           placement   -452.2  -2.3e6  +6.2     --        --   7,644   49,365
-top-3      top           placement   -485.8  -1.2e5  +6.3     2,309     --   7,585   49,908
-top-4      top           placement   -249.1  -44385  +6.3     339       --   7,546   49,791
-top-5      top           placement   -460.3  -55706  +6.1     25,676    --   7,570   50,091
-top-6      top           placement   --      --      --       --        --   --      --
-top-7      top           placement   --      --      --       --        --   --      --
-top-8      top           synthesis   -3      --      --       --        --   5,972   40,221
-top-8      top           placement   -186.4  -7506   +4.1     532       --   8,049   53,581
-top-9      top           placement   -399.1  -54641  +5.4     --        --   8,051   53,458
-top-10     top           placement   -229.2  -18888  +5.5     --        --   8,068   53,656
-top-11     top           synthesis   +1      --      --       --        --   5,902   38,936
-top-11     top           placement   -177.8  -7084   +4.0     1,859     --   8,069   53,046
-lane-6     encap_lane    clock tree  -107.8  -23947  -24.8    --        --   12,001  75,415
-table-6    tunnel_table  clock tree  -99.4   -31863  -9.4     --        --   1,232   9,192
-ci-1       encap_lane    placement   -53.3   --      --       --        --   --      --
-ci-1       tunnel_table  placement   -50.2   --      --       --        --   --      --
-ci-1       top           placement   -82.4   --      --       --        --   --      --
-lane-7     encap_lane    placement   -53.3   -66.8   +0.6     --        --   10,837  59,921
-lane-7     encap_lane    clock tree  -92.2   -5006   +1.3     --        --   11,391  67,199
-lane-7     encap_lane    route       -91.4   -5549   +1.1     0         0    11,612  70,450
-lane-7     encap_lane    final       -53.7   -4975   +2.2     --        0    11,612  70,450
-lane-7     encap_lane    sign-off    -52.2   -4892   +1.4     --        0    11,612  70,450
-table-7    tunnel_table  placement   -50.2   -3673   +1.2     --        --   1,178   8,708
-table-7    tunnel_table  clock tree  -73.3   -13213  +1.0     --        --   1,232   9,192
-table-7    tunnel_table  route       -104.3  -7749   +1.4     0         0    1,339   9,637
-table-7    tunnel_table  final       -78.0   -6206   -7.0     --        0    1,339   9,637
-table-8    tunnel_table  final       -77.8   -4408   +4.4     --        0    1,358   9,723
-table-8    tunnel_table  sign-off    -68.6   -379    +0.2     --        0    1,358   9,723
-lane-8     encap_lane    final       -53.7   -4989   +2.2     --        0    11,732  72,518
-lane-8     encap_lane    sign-off    -51.9   -4871   +1.2     --        0    11,732  72,518
-lane-9     encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
-lane-9     encap_lane    sign-off    -52.2   -4928   +1.4     --        0    11,612  70,451
-table-9    tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
-table-9    tunnel_table  sign-off    -68.6   -366    +0.3     --        0    1,358   9,723
-ci-2       encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
-ci-2       tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
-ci-2       top           placement   -82.4   -2502   +6.1     --        --   8,306   54,797
-lane-10    encap_lane    final       -37.9   -12019  -9.4     --        0    12,114  77,078
-lane-10    encap_lane    sign-off    -30.0   -4713   -12.5    --        --   12,114  77,078
-table-10   tunnel_table  final       -66.4   -19126  -0.8     --        0    --      9,476
-top-21     top           placement   +44.4   0       +8.4     --        --   --      53,820
-top-12     top           placement   -86.5   -3440   +3.7     --        --   8,353   --
-top-17     top           route       -146.0  -24147  -94.4    0         --   13,443  --
-top-17     top           final       -200.0  -69271  -86.9    --        0    13,560  --
-top-18     top           route       -548.3  -1.6e5  -93.8    0         --   13,567  --
-top-19     top           final       -238.4  -1.7e5  -32.4    --        0    10,222  77,768
-top-22     top           final       -242.5  -1.2e5  -1.7     --        0    10,083  75,856
-part-1     encap_lane    final       -8.5    -1539   +7.3     --        0    --      77,375
-part-1     encap_lane    sign-off    -9.6    --      --       --        --   --      77,375
-part-4     encap_lane    final       -8.7    -2222   +5.7     --        0    --      77,150
-part-4     encap_lane    sign-off    -6.4    --      +2.2     --        --   --      77,150
-part-2     tunnel_table  route       -360.2  --      --       --        --   --      10,105
-part-3     tunnel_table  final       -61.2   -16402  +6.2     --        0    --      9,595
-part-4     tunnel_table  final       -37.7   -5411   +3.6     --        0    --      9,383
-part-4     tunnel_table  sign-off    -18.8   --      +0.9     --        --   --      9,383
-ci-4       encap_lane    final       -35.2   --      -10.0    --        0    --      --
-ci-4       tunnel_table  final       -47.7   --      +0.6     --        0    --      --
-ci-4       top           final       -130.3  --      -101.7   --        0    --      --
-closure-0  tunnel_table  final       -47.7   -12764  +0.6     0         0    1,311   9,780
-closure-0  tunnel_table  sign-off    -30.2   --      +2.1     --        --   1,311   9,780
-closure-1  tunnel_table  final       -49.4   -16966  -2.3     --        --   1,337   9,238
-closure-1  tunnel_table  sign-off    -14.3   --      -0.1     --        --   1,337   9,238
-closure-2  tunnel_table  route       -293.0  -1.7e5  -2.8     --        --   1,503   11,756
-closure-3  tunnel_table  final       -35.8   -5541   +4.6     --        --   1,394   10,074
-closure-4  tunnel_table  final       -38.2   -4081   -5.2     0         0    1,514   11,299
-closure-4  tunnel_table  sign-off    -26.3   --      -5.8     --        --   1,514   11,299
-closure-5  tunnel_table  final       -69.4   -24317  +5.5     --        --   1,262   9,651
-closure-6  tunnel_table  final       -63.0   -15978  +3.0     --        --   1,334   9,736
-closure-7  tunnel_table  final       -37.9   -7062   +0.8     --        --   1,402   10,308
-closure-8  tunnel_table  final       -52.7   -6306   +2.3     --        --   --      --
-closure-9  tunnel_table  final       -59.4   -13152  +1.5     --        --   --      9,900
-=========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
+==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
+run         level         stage       WNS ps  TNS ps  hold ps  overflow  DRC  area    cells
+                                                                              um2
+==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
+table-1     tunnel_table  synthesis   +2      0       --       --        --   851     5,644
+lane-1      encap_lane    synthesis   +2      0       --       --        --   8,838   52,429
+table-2     tunnel_table  placement   +37.4   0       +3.8     --        --   1,095   7,660
+table-3     tunnel_table  placement   +36.2   0       +2.2     --        --   1,184   8,356
+table-4     tunnel_table  placement   +38.1   0       +2.6     --        --   1,171   8,071
+lane-2      encap_lane    placement   +24.8   0       +5.6     --        --   10,758  58,961
+lane-3      encap_lane    placement   +28.6   0       +4.2     --        --   10,732  58,542
+lane-4      encap_lane    synthesis   +1      0       --       --        --   8,847   52,265
+lane-4      encap_lane    placement   +37.4   0       +5.2     --        --   10,749  58,508
+table-5     tunnel_table  synthesis   +2      0       --       --        --   858     5,722
+table-5     tunnel_table  placement   +38.4   0       +1.7     --        --   1,180   8,392
+lane-5      encap_lane    synthesis   +1      0       --       --        --   8,858   52,458
+lane-5      encap_lane    placement   -12.8   -16.9   +5.4     --        --   10,743  58,525
+top-1       top           synthesis   -6      --      --       --        --   5,460   35,950
+top-2       top           placement   -452.2  -2.3e6  +6.2     --        --   7,644   49,365
+top-3       top           placement   -485.8  -1.2e5  +6.3     2,309     --   7,585   49,908
+top-4       top           placement   -249.1  -44385  +6.3     339       --   7,546   49,791
+top-5       top           placement   -460.3  -55706  +6.1     25,676    --   7,570   50,091
+top-6       top           placement   --      --      --       --        --   --      --
+top-7       top           placement   --      --      --       --        --   --      --
+top-8       top           synthesis   -3      --      --       --        --   5,972   40,221
+top-8       top           placement   -186.4  -7506   +4.1     532       --   8,049   53,581
+top-9       top           placement   -399.1  -54641  +5.4     --        --   8,051   53,458
+top-10      top           placement   -229.2  -18888  +5.5     --        --   8,068   53,656
+top-11      top           synthesis   +1      --      --       --        --   5,902   38,936
+top-11      top           placement   -177.8  -7084   +4.0     1,859     --   8,069   53,046
+lane-6      encap_lane    clock tree  -107.8  -23947  -24.8    --        --   12,001  75,415
+table-6     tunnel_table  clock tree  -99.4   -31863  -9.4     --        --   1,232   9,192
+ci-1        encap_lane    placement   -53.3   --      --       --        --   --      --
+ci-1        tunnel_table  placement   -50.2   --      --       --        --   --      --
+ci-1        top           placement   -82.4   --      --       --        --   --      --
+lane-7      encap_lane    placement   -53.3   -66.8   +0.6     --        --   10,837  59,921
+lane-7      encap_lane    clock tree  -92.2   -5006   +1.3     --        --   11,391  67,199
+lane-7      encap_lane    route       -91.4   -5549   +1.1     0         0    11,612  70,450
+lane-7      encap_lane    final       -53.7   -4975   +2.2     --        0    11,612  70,450
+lane-7      encap_lane    sign-off    -52.2   -4892   +1.4     --        0    11,612  70,450
+table-7     tunnel_table  placement   -50.2   -3673   +1.2     --        --   1,178   8,708
+table-7     tunnel_table  clock tree  -73.3   -13213  +1.0     --        --   1,232   9,192
+table-7     tunnel_table  route       -104.3  -7749   +1.4     0         0    1,339   9,637
+table-7     tunnel_table  final       -78.0   -6206   -7.0     --        0    1,339   9,637
+table-8     tunnel_table  final       -77.8   -4408   +4.4     --        0    1,358   9,723
+table-8     tunnel_table  sign-off    -68.6   -379    +0.2     --        0    1,358   9,723
+lane-8      encap_lane    final       -53.7   -4989   +2.2     --        0    11,732  72,518
+lane-8      encap_lane    sign-off    -51.9   -4871   +1.2     --        0    11,732  72,518
+lane-9      encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
+lane-9      encap_lane    sign-off    -52.2   -4928   +1.4     --        0    11,612  70,451
+table-9     tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
+table-9     tunnel_table  sign-off    -68.6   -366    +0.3     --        0    1,358   9,723
+ci-2        encap_lane    final       -53.7   -4987   +2.2     --        0    11,612  70,451
+ci-2        tunnel_table  final       -77.8   -4340   +4.2     --        0    1,358   9,723
+ci-2        top           placement   -82.4   -2502   +6.1     --        --   8,306   54,797
+lane-10     encap_lane    final       -37.9   -12019  -9.4     --        0    12,114  77,078
+lane-10     encap_lane    sign-off    -30.0   -4713   -12.5    --        --   12,114  77,078
+table-10    tunnel_table  final       -66.4   -19126  -0.8     --        0    --      9,476
+top-21      top           placement   +44.4   0       +8.4     --        --   --      53,820
+top-12      top           placement   -86.5   -3440   +3.7     --        --   8,353   --
+top-17      top           route       -146.0  -24147  -94.4    0         --   13,443  --
+top-17      top           final       -200.0  -69271  -86.9    --        0    13,560  --
+top-18      top           route       -548.3  -1.6e5  -93.8    0         --   13,567  --
+top-19      top           final       -238.4  -1.7e5  -32.4    --        0    10,222  77,768
+top-22      top           final       -242.5  -1.2e5  -1.7     --        0    10,083  75,856
+part-1      encap_lane    final       -8.5    -1539   +7.3     --        0    --      77,375
+part-1      encap_lane    sign-off    -9.6    --      --       --        --   --      77,375
+part-4      encap_lane    final       -8.7    -2222   +5.7     --        0    --      77,150
+part-4      encap_lane    sign-off    -6.4    --      +2.2     --        --   --      77,150
+part-2      tunnel_table  route       -360.2  --      --       --        --   --      10,105
+part-3      tunnel_table  final       -61.2   -16402  +6.2     --        0    --      9,595
+part-4      tunnel_table  final       -37.7   -5411   +3.6     --        0    --      9,383
+part-4      tunnel_table  sign-off    -18.8   --      +0.9     --        --   --      9,383
+ci-4        encap_lane    final       -35.2   --      -10.0    --        0    --      --
+ci-4        tunnel_table  final       -47.7   --      +0.6     --        0    --      --
+ci-4        top           final       -130.3  --      -101.7   --        0    --      --
+closure-0   tunnel_table  final       -47.7   -12764  +0.6     0         0    1,311   9,780
+closure-0   tunnel_table  sign-off    -30.2   --      +2.1     --        --   1,311   9,780
+closure-1   tunnel_table  final       -49.4   -16966  -2.3     --        --   1,337   9,238
+closure-1   tunnel_table  sign-off    -14.3   --      -0.1     --        --   1,337   9,238
+closure-2   tunnel_table  route       -293.0  -1.7e5  -2.8     --        --   1,503   11,756
+closure-3   tunnel_table  final       -35.8   -5541   +4.6     --        --   1,394   10,074
+closure-4   tunnel_table  final       -38.2   -4081   -5.2     0         0    1,514   11,299
+closure-4   tunnel_table  sign-off    -26.3   --      -5.8     --        --   1,514   11,299
+closure-5   tunnel_table  final       -69.4   -24317  +5.5     --        --   1,262   9,651
+closure-6   tunnel_table  final       -63.0   -15978  +3.0     --        --   1,334   9,736
+closure-7   tunnel_table  final       -37.9   -7062   +0.8     --        --   1,402   10,308
+closure-8   tunnel_table  final       -52.7   -6306   +2.3     --        --   --      --
+closure-9   tunnel_table  final       -59.4   -13152  +1.5     --        --   --      9,900
+closure-10  tunnel_table  final       -48.0   -10099  -0.4     --        --   1,409   9,918
+==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
 -------
@@ -134,7 +135,7 @@ Records
   without a figure in its record).
 * ``table_closure.rst``: the table's response registers in regions beside
   their pins in each replica's channel, its tree's skew bound, and the final
-  report's reference register (closure-0 to closure-9, closure-0 being
+  report's reference register (closure-0 to closure-10, closure-0 being
   commit ae57218 rebuilt; sign-off rows are ``--only slack,electrical``).
 * ``mutants_coverage.rst``: tests for the table's surviving mutants, the
   table's own bench, and coverage at every level.

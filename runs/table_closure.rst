@@ -1,7 +1,7 @@
 Table closure at the routed stage
 =================================
 
-Runs closure-1 to closure-9 take the table through ``make table`` (four
+Runs closure-1 to closure-10 take the table through ``make table`` (four
 threads) on the RTL of table-10, starting from the scripts of commit ae57218,
 which run closure-0 rebuilds. They aim at the routed setup misses on the
 response outputs and at the minimum period of the table's timing view. That
@@ -90,6 +90,12 @@ Tried and dropped
 * closure-9 barred the HB hold cells, so that hold repair used buffers with a
   lower ratio between the corners. In the final timing the lookup inputs
   improved from -26.0 to -13.4 ps, but the outputs fell to -59.4 ps.
+* closure-10 put all 44 lookup registers into one box 12 um high above lane
+  0's band, midway between the request pins of lanes 0 and 3. They were then
+  clocked 4 to 6 ps after the mean at both corners, and the final timing read
+  -22.6 ps on 14 lookup inputs with hold nearly met (-0.4 ps). But the
+  outputs of lanes 2 and 3 fell to -48.0 ps and the view's minimum period
+  rose to 747.3 ps.
 
 The tree's depth moved by up to 46 ps between runs that differ only in
 regions or settings, which the derates turn into up to 5 ps of each port
@@ -103,20 +109,21 @@ SS and FF, in ps; TNS in ns), and the view's minimum period from the SS
 timing view (period). Closure-0 and closure-1 were read with the final
 report before its fix.
 
-=========  ====================  ======  =======  =====  ======  ======
-run        change                WNS     TNS      hold   cells   period
-=========  ====================  ======  =======  =====  ======  ======
-closure-0  (before)              -47.7   -12.76   +0.6   9,780   771.1
-closure-1  regions, lane 0 wide  -49.4   -16.97   -2.3   9,238   --
-closure-2  select registers too  -245.3  -128.7   -10.4  11,908  --
-closure-3  lane 0 band           -35.8   -5.54    +4.6   10,074  --
-closure-4  skew bound 20 ps      -38.2   -4.08    -5.2   11,299  727.2
-closure-5  lookup boxes, 4 um    -69.4   -24.32   +5.5   9,651   --
-closure-6  lookup boxes, 2 um    -63.0   -15.98   +3.0   9,736   --
-closure-7  tree without timing   -37.9   -7.06    +0.8   10,308  --
-closure-8  slew aim 70 ps        -52.7   -6.31    +2.3   --      --
-closure-9  no HB cells           -59.4   -13.15   +1.5   9,900   752.7
-=========  ====================  ======  =======  =====  ======  ======
+==========  ====================  ======  =======  =====  ======  ======
+run         change                WNS     TNS      hold   cells   period
+==========  ====================  ======  =======  =====  ======  ======
+closure-0   (before)              -47.7   -12.76   +0.6   9,780   771.1
+closure-1   regions, lane 0 wide  -49.4   -16.97   -2.3   9,238   --
+closure-2   select registers too  -245.3  -128.7   -10.4  11,908  --
+closure-3   lane 0 band           -35.8   -5.54    +4.6   10,074  --
+closure-4   skew bound 20 ps      -38.2   -4.08    -5.2   11,299  727.2
+closure-5   lookup boxes, 4 um    -69.4   -24.32   +5.5   9,651   --
+closure-6   lookup boxes, 2 um    -63.0   -15.98   +3.0   9,736   --
+closure-7   tree without timing   -37.9   -7.06    +0.8   10,308  --
+closure-8   slew aim 70 ps        -52.7   -6.31    +2.3   --      --
+closure-9   no HB cells           -59.4   -13.15   +1.5   9,900   752.7
+closure-10  one lookup box        -48.0   -10.10   -0.4   9,918   747.3
+==========  ====================  ======  =======  =====  ======  ======
 
 Closure-4 is the committed state. At placement it read -14.4 ps
 (closure-0 -38.7), after the tree -48.3 ps (closure-0 -70.8) and after
@@ -163,8 +170,9 @@ Open
 * The lookup inputs miss setup by up to 26.3 ps, and four of lane 0's miss
   hold at FF by up to 5.8 ps, which closure-0 met. Their registers need to be
   clocked no later than the mean at FF. A short leaf for them did that in
-  closure-5 but cost the rest of the tree, so the next step is a tree that
-  keeps their leaf short without growing deeper.
+  closure-5 and closure-10 but cost the outputs or the rest of the tree, so
+  the next step is to keep their leaf short without moving the response
+  side.
 * ``cfg_wr_valid`` to ``write_request`` misses by 12.1 ps.
 * The response outputs of lane 1 miss by up to 12.9 ps at sign-off. Their
   registers stand 3 to 9 ps after the mean at SS.
