@@ -132,6 +132,12 @@ cell area (closure-0 4.03%), SLVT 0.6% of the cells, utilization 62.1%
 with taps, the router left no violation, and the cell area grew from 1,311
 to 1,514 um\ :sup:`2` with the repair's buffers. The views give a minimum
 period of 727.2 ps at SS, 541.3 ps at TT and 479.7 ps at FF.
+On closure-4, ``make targets-table``, ``make equiv-table`` and ``make
+scan-shift-table`` pass. The target check counts every HB cell, port buffers
+included, and reads 6.26% of the cell area against under 7%::
+
+    PASS  hold_buffers   6.26% of cell area (1561 cells, 94.7 of 1513.9 um2;
+          hold repair's own cells 3.24%), under 7%
 
 Sign-off (``--only slack,electrical``) on closure-0, closure-1 and
 closure-4, in ps with the failing ends. Electrical passes on all three.
