@@ -41,7 +41,8 @@ FLOORPLAN_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/pin_rows.tcl flow/scr
   flow/scripts/pdn.tcl flow/scripts/layout_summary.tcl flow/scripts/report_floorplan.tcl flow/scripts/write_def.tcl
 PLACE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_place.tcl \
   flow/scripts/layout_image.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_count.tcl flow/scripts/scan_report.tcl
-CTS_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+  flow/scripts/clock_insertion.tcl flow/partition_cts.mk
 ROUTE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_grt.tcl
 FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tcl flow/scripts/scan_report.tcl \
   flow/scripts/ir_estimate.tcl flow/scripts/write_def.tcl

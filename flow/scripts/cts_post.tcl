@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 uplevel #0 [list read_sdc $::env(LEVEL_SDC)]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_INSERTION_TARGET)]} {
+  source $::env(FLOW_SCRIPTS)/clock_insertion.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

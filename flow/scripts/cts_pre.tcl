@@ -8,3 +8,9 @@ set_wire_rc -clock -layer M5
 # The tree builder weighs the data paths, which have no wires until they are
 # estimated. Without this the lane's tree came out 110 ps later.
 estimate_parasitics -placement
+
+# TREE CELLS
+# The flow's tree arguments replace its cell list, so the list joins them here.
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  set ::env(CTS_ARGS) [concat [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}] -buf_list [list $::env(CTS_BUF_LIST)]]
+}

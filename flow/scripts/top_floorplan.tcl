@@ -98,6 +98,14 @@ for {set i 1} {$i < [llength $row_partitions]} {incr i} {
   $blockage setSoft
 }
 
+# The west column between the strips carries the clock climb, the reset and
+# scan enable and every scan wire of the west edge. Once the placer had put
+# about 900 of the top's flops there, 1,333 nets had to leave the column over
+# 1,314 tracks, and global routing failed.
+set first_lane [[lindex $lanes 0] getBBox]
+set blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$first_lane yMin] [$first_lane xMin] [$first_lane yMax]]
+$blockage setSoft
+
 # KEEP-OUT
 # The corner holds no top cells, pins or M1 to M7 wires, so its rows go and
 # every signal layer is blocked there.

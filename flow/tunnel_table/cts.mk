@@ -5,6 +5,7 @@ export LEVEL_SDC = $(PROJECT_HOME)/constraints/tunnel_table.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+include $(PROJECT_HOME)/flow/partition_cts.mk
 
 # REPAIR
 # Hold is repaired at the slow and the fast corner with a margin for the
