@@ -99,9 +99,10 @@ for {set i 1} {$i < [llength $row_partitions]} {incr i} {
 }
 
 # The west column between the strips carries the clock climb, the reset and
-# scan enable and every scan wire of the west edge. Once the placer had put
-# about 900 of the top's flops there, 1,333 nets had to leave the column over
-# 1,314 tracks, and global routing failed.
+# scan enable and every scan wire of the west edge, so a soft blockage keeps
+# the top's logic out of it. The placer had put about 6,700 cells there, 900
+# of them flops, and in one run 1,333 nets then had to leave the column,
+# whose edge 1,314 tracks cross, so global routing failed.
 set first_lane [[lindex $lanes 0] getBBox]
 set blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$first_lane yMin] [$first_lane xMin] [$first_lane yMax]]
 $blockage setSoft
