@@ -1,5 +1,7 @@
 include = "signoff/capstan_encap.limits.toml"
 design = "design.json"
+# The timing audit of the top ran past an hour at the default.
+patience = 5
 
 [vars]
 views = "build/capstan_encap/views"
