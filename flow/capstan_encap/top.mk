@@ -167,7 +167,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call top_def,eco)
 
 # FINAL DATABASE, EXTRACTION AND GDS
-# The GDS takes in the partitions' own GDS, whose SRAM cells stay empty.
+# The GDS takes in the partitions' own GDS, whose SRAM cells stay empty. The
+# stock final report deletes the routing obstructions before it writes its
+# DEF, so the final DEF is written from the final database, with the
+# keep-out's blockages on M1 to M7.
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.stamp FORCE
 	$(call stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds),$(VT))
 
@@ -180,7 +183,7 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
-	cp $(TOP_RESULTS)/6_final.def $@
+	$(call top_def,final)
 	$(call scan_report,capstan_encap,$(TOP_BUILD)/final.odb)
 	$(call top_ir_estimate,final)
 
