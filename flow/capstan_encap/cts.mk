@@ -17,12 +17,18 @@ export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_L
 export TOP_LANE_REPEATER = INVx13_ASAP7_75t_L
 export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_L
 export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_L
+# Width (um) of the trunk's wires. At 0.288 um the taps came 60 to 75 ps
+# later on the same repeaters.
+export TOP_TRUNK_WIDTH = 0.16
+
+# The trees below the roots take LVT buffers, like the partitions' trees.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # REPAIR
 # Hold is repaired at the slow and the fast corner with a margin for the
 # difference between estimated and extracted wires.
 export HOLD_SLACK_MARGIN = 10
 
-# A clock gate whose own tree is deeper than this (ps, SS) hangs on an early
-# root.
+# A clock gate whose own tree is deeper than this (ps, SS, estimated wires)
+# hangs on an early root.
 export TOP_GATED_DEPTH_LIMIT = 180

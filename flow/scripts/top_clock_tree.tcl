@@ -44,6 +44,43 @@ set climb_x [expr {$core_west + 0.3 * ($column_east - $core_west)}]
 set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
 set north_y [expr {($lane_top + [microns [$core yMax]]) / 2}]
 
+# The supply's via stacks from M5 to M8 stand in columns through the channels.
+# A drop on a column's line was routed around every stack, through 50 vias,
+# and came 19 ps late, so each drop takes the line farthest from the columns.
+set ::supply_columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      foreach shape [$box getViaBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M7"} {
+          dict set ::supply_columns [expr {([$shape xMin] + [$shape xMax]) / 2}] 1
+        }
+      }
+    }
+  }
+}
+set ::supply_columns [lmap x [dict keys $::supply_columns] {microns $x}]
+
+proc drop_line {west east} {
+  set best ""
+  set best_clearance -1
+  set centre [expr {($west + $east) / 2}]
+  for {set x [expr {$west + 1.0}]} {$x <= $east - 1.0} {set x [expr {$x + 0.064}]} {
+    set clearance 1e9
+    foreach column $::supply_columns {
+      set clearance [expr {min($clearance, abs($x - $column))}]
+    }
+    if {$clearance > $best_clearance + 0.05 ||
+        (abs($clearance - $best_clearance) <= 0.05 && abs($x - $centre) < abs($best - $centre))} {
+      set best $x
+      set best_clearance $clearance
+    }
+  }
+  return $best
+}
+
 set taps {}
 set east_of_gap [expr {$core_west + 0.4 * ($column_east - $core_west)}]
 foreach part [concat $lanes [list $table]] {
@@ -52,7 +89,7 @@ foreach part [concat $lanes [list $table]] {
     error "top_clock_tree: [$part getName] has no clk pin"
   }
   set part_west [microns [[$part getBBox] xMin]]
-  set drop_x [expr {($east_of_gap + $part_west) / 2}]
+  set drop_x [drop_line $east_of_gap $part_west]
   set east_of_gap [microns [[$part getBBox] xMax]]
   lappend taps [list [$part getName] $pin $drop_x [lindex [pin_centre $pin] 1]]
 }
@@ -81,7 +118,7 @@ proc clock_net {name} {
 # the path's end, and returns the net that the last one drives.
 set ::trunk_cells {}
 set ::trunk_nets {}
-proc branch {net points master prefix} {
+proc branch {net points master prefix {even 0}} {
   set lengths {}
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -90,6 +127,9 @@ proc branch {net points master prefix} {
     set total [expr {$total + $length}]
   }
   set segments [expr {max(1, int(ceil($total / $::trunk_step - 1e-6)))}]
+  if {$even && [string match INV* $master] && $segments % 2} {
+    incr segments
+  }
   for {set index 1} {$index <= $segments} {incr index} {
     set along [expr {$total * $index / $segments}]
     set leg 0
@@ -166,13 +206,20 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # repeaters are sized so that its tap comes with the lanes'. Each branch ends
 # in a tap cell beside its partition's clock pin, which drives that pin
 # alone. It inverts where the branch has an odd count of inverters, which
-# happens on the table's branch alone. Beside a lane's tap cell a root buffer
-# of the same kind drives the top's registers, so that every lane's branch
-# end carries the same two loads, whatever the tree below the root. With the
-# partition pin on the tree builder's net, the builder delayed the pin by up
-# to 80 ps to balance it with the gated registers.
+# happens on the table's branch alone. With the partition pin on the tree
+# builder's net, the builder delayed the pin by up to 80 ps to balance it with
+# the gated registers.
+#
+# Beside each lane's tap the branch also feeds the top's own registers: a root
+# buffer for those in the channels and the west column, and a riser up the
+# channel to the north strip and one down to the south strip, each ending in a
+# root there. A strip register then comes a riser after the tap, and its tree
+# spans its own part of the strip only. The top's registers hung on roots at
+# the taps, their trees crossed 200 um to the strips and were balanced to the
+# deepest gated branch, 413 ps below the taps.
+set south_y [expr {([microns [$core yMin]] + [microns [[[lindex $lanes 0] getBBox] yMin]]) / 2}]
 set branch_nets {}
-set root_nets {}
+set roots {}
 foreach tap $taps source [list $west $west $east $east $centre] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
   lassign $tap name pin drop_x tap_y
   set master [expr {$name eq $table_name ? $table_repeater : $lane_repeater}]
@@ -185,14 +232,25 @@ foreach tap $taps source [list $west $west $east $east $centre] from_x [list $we
   }
   $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y [expr {$odd ? $table_repeater : $tap_buffer}] $net]
   set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-  if {$name ne $table_name} {
-    lappend root_nets [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $tap_buffer $net]
+  if {$name eq $table_name} continue
+
+  lappend roots [list [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $tap_buffer $net] $drop_x $tap_y flops]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  lappend roots [list [node clock_root_gates_$name [expr {$drop_x - 1.0}] [expr {$tap_y - 1.0}] $tap_buffer $net] $drop_x $tap_y gates]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  set riser_net [node clock_riser_$name [expr {$drop_x + 1.0}] [expr {$tap_y + 1.0}] $tap_buffer $net]
+  foreach side {north south} strip_y [list $north_y $south_y] {
+    set riser [branch $riser_net [list [list $drop_x $tap_y] [list $drop_x $strip_y]] $lane_repeater clock_riser_${side}_$name 1]
+    lappend roots [list [node clock_root_${side}_$name [expr {$drop_x - 1.0}] $strip_y $tap_buffer $riser] $drop_x $strip_y flops]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    lappend roots [list [node clock_root_gates_${side}_$name [expr {$drop_x + 1.0}] $strip_y $tap_buffer $riser] $drop_x $strip_y gates]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
   }
 }
 
-# The deepest gated trees hang on early roots at the H's west and east
-# points, which lead the taps by about a branch (EARLY ROOTS below).
+# The gates whose own trees are the deepest hang on early roots at the H's
+# west and east points, which lead the strip roots by a drop and a riser
+# (EARLY ROOTS below).
 set early_roots {}
 foreach source [list $west $east] name {west east} x [list $west_x $east_x] {
   lappend early_roots [node clock_root_$name $x [expr {$north_y - 1.0}] $tap_buffer $source]
@@ -200,24 +258,33 @@ foreach source [list $west $east] name {west east} x [list $west_x $east_x] {
 }
 
 # SINKS ON THE ROOTS
-# The top's own registers and clock gates go to the root of the lane nearest
-# in x, so that they balance to the lanes' registers, with which they
-# exchange most data.
-set lane_taps [lrange $taps 0 3]
+# Each of the top's registers goes to the nearest root for registers, each
+# clock gate to the nearest root for gates. A gate's root is a buffer beside
+# the registers' root with no tree of its own. With the gates on the
+# registers' roots the tree builder hung one gate twelve buffers below its
+# root, and that gate's 1,284 registers came 240 ps after the rest.
 set gated_nets {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set x [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
-  set nearest 0
-  for {set index 1} {$index < 4} {incr index} {
-    if {abs($x - [lindex $lane_taps $index 2]) < abs($x - [lindex $lane_taps $nearest 2])} {
-      set nearest $index
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
+  set nearest ""
+  set distance 1e9
+  foreach root $roots {
+    lassign $root root_net root_x root_y root_kind
+    if {$root_kind ne $kind} continue
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$length < $distance} {
+      set nearest $root_net
+      set distance $length
     }
   }
-  $iterm connect [lindex $root_nets $nearest]
+  $iterm connect $nearest
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
@@ -237,11 +304,11 @@ set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}
 
 # TRUNK WIRES
 # Trunk nets take a wide rule with double spacing on M6 and M7, and the hook
-# keeps them to those layers. The layers' width table allows 0.032, 0.16 um
-# and wider only, so double width (0.064 um) was routed at the least width
-# as taper, without the rule's spacing, and the routed trunk came 100 ps
-# slower than estimated.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+# keeps them to those layers. The layers' width table allows 0.032, 0.16,
+# 0.288 um and wider only, so double width (0.064 um) was routed at the least
+# width as taper, without the rule's spacing, and the routed trunk came 100 ps
+# slower than estimated. The width is set in the flow's settings.
+create_ndr -name clock_trunk -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *2}
 foreach net [concat [list $clock_net] $::trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -258,11 +325,9 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$base_args {*}$::env(TOP_GATED_CTS_ARGS) -clk_nets [lmap net $gated_nets {$net getName}]
 
 # EARLY ROOTS
-# A gate whose tree is deeper than the limit moves to the early root on its
-# side, so that its registers come with the rest instead of setting the
-# depth of its whole root's tree: with every gate on the tap roots, the
-# write-bus gates' trees of 246 and 302 ps made the top's registers of three lanes
-# arrive 330 to 420 ps below their taps.
+# A gate whose own tree is deeper than the limit moves to the early root on
+# its side, so that its registers come with the rest: the reply registers,
+# which stand in both strips, came 200 ps after the others on a strip root.
 proc gated_depth {net} {
   set start [get_property [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0] arrival_max_rise]
   set deepest 0.0
@@ -288,7 +353,6 @@ proc gated_depth {net} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set early_gates 0
 foreach net $gated_nets {
   set depth [gated_depth $net]
   if {$depth <= $::env(TOP_GATED_DEPTH_LIMIT)} continue
@@ -299,18 +363,22 @@ foreach net $gated_nets {
     set x [microns [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]]
     $clock_pin disconnect
     $clock_pin connect [lindex $early_roots [expr {$x < $centre_x ? 0 : 1}]]
-    incr early_gates
     utl::info FLW 921 [format "Clock gate %s with a tree of %.0f ps moves to an early root." [$gate getName] $depth]
   }
 }
-set used_roots $root_nets
 foreach net $early_roots {
-  if {[llength [$net getITerms]] > 1} {
+  lappend roots [list $net 0 0 flops]
+}
+
+set used_roots {}
+foreach root $roots {
+  lassign $root net - - kind
+  if {$kind eq "flops" && [llength [$net getITerms]] > 1} {
     lappend used_roots $net
   }
 }
 set ::env(CTS_ARGS) [concat $base_args -clk_nets [list [lmap net $used_roots {$net getName}]]]
-utl::info FLW 920 "Clock trunk: [llength $::trunk_cells] cells, [llength $branch_nets] taps, [llength $sinks] sinks, [llength $gated_nets] gated nets."
+utl::info FLW 920 "Clock trunk: [llength $::trunk_cells] cells, [llength $branch_nets] taps, [llength $used_roots] roots, [llength $sinks] sinks, [llength $gated_nets] gated nets."
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach tap $taps {
