@@ -328,6 +328,12 @@ spread of the five tap arrivals          15 ps
   repeaters no more than about 150 um apart. A trial tree on the first placed
   design checks the split before the outline is frozen. Tap arrivals and
   insertion: to be measured.
+* Each partition's tree is built of LVT buffers (the table's of RVT, which
+  gave it the shorter minimum period) and brought to a mean insertion of
+  280 ps at SS below its pin. A partition whose own tree is shallower gets
+  clock buffers between its pin and its tree. With a trunk of 320 ps this
+  leaves about 50 ps for the spread of a partition's registers about their
+  mean.
 * SRAM clock pins are taken off the macro tree and hung on the register tree.
 * About 150 ps of the climb is common to every path, so about 470 ps of each
   clock path lies beyond the first branch. With 5% early and late derates a

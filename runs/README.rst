@@ -117,6 +117,22 @@ close-2     encap_lane    sign-off    -17.0   -362    -7.2     --        --   11
 close-3     encap_lane    clock tree  -11.1   -419    -12.0    --        --   11,309  63,502
 close-3     encap_lane    final       -16.4   -1010   -5.0     --        0    11,501  66,910
 close-3     encap_lane    sign-off    -12.9   -454    -9.4     --        --   11,501  66,910
+lane-11     encap_lane    sign-off    -34.2   -4610   -11.9    --        0    11,994  75,090
+table-11    tunnel_table  sign-off    -30.2   -870    +2.1     --        0    1,311   9,780
+lane-12     encap_lane    final       -27.1   -1642   -12.3    --        --   11,664  69,861
+table-12    tunnel_table  final       -64.8   -18210  -1.1     --        --   1,311   9,786
+top-23      top           route       --      --      --       8,310     --   --      --
+top-24      top           route       --      --      --       8,254     --   --      --
+top-25      top           final       -189.9  -1.7e5  -100.0   --        --   10,999  86,575
+top-26      top           final       -183.9  -2.1e5  -103.6   --        --   11,124  88,428
+lane-13     encap_lane    final       -6.3    -19     -6.2     0         0    11,474  65,684
+lane-13     encap_lane    sign-off    -3.5    -8      -8.0     --        --   11,474  65,684
+table-13    tunnel_table  final       -48.7   --      +2.3     --        --   --      9,981
+table-14    tunnel_table  final       -40.3   -5105   -6.6     0         0    1,467   10,381
+top-27      top           final       -130.1  -2.2e5  -76.6    --        0    --      92,096
+top-28      top           final       -107.9  -25345  -9.5     0         0    10,532  83,262
+top-29      top           final       -55.3   -1.2e5  -11.2    --        --   --      80,693
+top-30      top           final       -115.0  -8992   -16.2    --        0    10,337  81,082
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -155,6 +171,15 @@ Records
 * ``top_signoff.rst``: the top's first whole sign-off run (top-22), which
   stopped in the checks that read its routed netlist on a cell and a net of
   one name, and had no verdict when the session ended.
+* ``partition_signoff.rst``: the partitions' whole sign-off runs lane-11
+  and table-11 on commit ae57218 (the layouts of ci-4).
+* ``clock_insertion.rst``: the partitions' trees of LVT buffers and their
+  common insertion (lane-12 and table-12 in a build of their own, lane-13,
+  table-13 and table-14 on main), and trials of the top's tree with risers
+  to the strips (top-23 to top-26); top-27 and top-28 are main's top on the
+  new partitions, at commits 0726ab1 and 14f2450, and top-29 and top-30 the
+  top's tree with risers and roots of their own for the clock gates (top-30
+  is commit 2d2cf88).
 * ``lane_closure.rst``: the lane's scan chains stitched by clock gate and
   its tree's slew aim at 40 ps (close-0 is main at commit ae57218 in the
   same session, close-1 to close-3 the changes; sign-off rows are

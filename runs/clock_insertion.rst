@@ -1,0 +1,158 @@
+Clock insertion of the partitions and trials of the top's tree
+==============================================================
+
+The clock report of the routed top of ae57218 (``make clock-report``, SS)
+read the lanes' registers at 665 to 725 ps from the clock pin and the
+table's at 548 to 579 ps, against 650 ps of insertion and 120 ps of skew.
+Below the taps (330 to 365 ps) the lanes' trees took 334 to 375 ps and the
+table's 183 to 215 ps. Both trees were built of RVT buffers, since the tree
+builder keeps to one family of cells unless it is given a list.
+
+Partition trees
+---------------
+
+The partitions' trees now take LVT buffers (``flow/partition_cts.mk``). In a
+trial on the lane of ae57218 (run lane-12, the lane's scan order of then):
+
+==============================  ===========  ===========
+figure (lane, SS)               ae57218      lane-12
+==============================  ===========  ===========
+mean insertion after the tree   364.7 ps     282.3 ps
+latency, early to late          329 to 403   246 to 323
+hold cells after the tree       6.46%        4.65%
+final setup WNS                 -35.2 ps     -27.1 ps
+final setup TNS                 -6481 ps     -1642 ps
+final hold WNS                  -10.0 ps     -12.3 ps
+hold cells, final               8.04%        6.00%
+utilization                     56.2%        55.3%
+==============================  ===========  ===========
+
+Both partitions then bring their registers to a common mean insertion of
+280 ps at SS (``flow/scripts/clock_insertion.tcl``), the lane's own figure.
+A partition whose tree is shallower gets clock buffers between its clock pin
+and its tree, one at a time, until its mean is within half a buffer of the
+target. The table's tree of ae57218 took three (286.9 ps, run table-12). With
+the table's tree bounded at 20 ps of skew (runs/table_closure.rst) its own
+mean is 281.4 ps, and it takes none.
+
+On main, with the lane's scan chains by clock gate and the table's port
+regions merged (runs/lane_closure.rst, runs/table_closure.rst), the lane
+took no delay buffer (281.4 ps, run lane-13) and routed at -6.3 ps of setup
+and -6.2 ps of hold, with hold cells at 3.2% of its area. Its sign-off
+(``--only slack,electrical,clocks``) read -3.5 ps of setup on 5 ends and
+-8.0 ps of hold at FF on the write and response inputs. The table with LVT
+buffers (table-13) read -48.7 ps and a view asking 765 ps of minimum period,
+so it keeps RVT buffers and takes one delay buffer to 272.9 ps (table-14):
+-40.3 ps of setup, -6.6 ps of hold, a view of 719.5 ps. A routed repair
+aiming at 5 ps of hold on the lane took its hold from -6.2 to -5.3 ps and
+its setup from -6.3 to -28.3 ps, and was not kept.
+
+The top on those partitions:
+
+==========================  ===========  ===========  ===========
+figure (SS)                 ae57218      top-27       top-28
+==========================  ===========  ===========  ===========
+lane taps                   330 to 351   333 to 350   341 to 353
+table tap                   364.6        354.6        362.2
+lanes' registers            665 to 725   600 to 657   607 to 660
+table's registers           548 to 579   571 to 618   606 to 631
+top's registers             508 to 750   517 to 790   468 to 740
+skew overall                241.7        272.9        272.0
+setup WNS, flow final       -130.3       -130.1       -107.9
+hold WNS, flow final        -101.7       -76.6        -9.5
+hold cells                  12.8%        22.5%        16.7%
+==========================  ===========  ===========  ===========
+
+top-27 has the table of table-13, top-28 that of table-14. The partitions'
+registers now stand within 55 ps of each other, and the top's own registers
+(median 711 ps in top-27) come up to 130 ps after them. The top's hold cells
+grew for that reason: the lanes launch earlier into the top's later
+registers. The top's tree is the next work.
+
+Trials of the top's tree
+------------------------
+
+The top's registers hang on roots beside the lanes' taps, and their trees
+cross 200 um to the strips (runs/top_routing.rst). Runs top-23 to top-26
+tried a riser from each lane's drop up to the north strip and one down to
+the south strip, each ending in a root there, with every register of the top
+on the nearest root, and a trunk of 0.288 um in place of 0.16 um. They ran on
+the partitions of lane-12 and table-12, in a build of their own.
+
+* top-23 (risers, 0.288 um) and top-24 (the top's own tree on the same
+  partitions) both failed global routing with about 8,300 edges over their
+  tracks, so the placement, not the tree, was the cause::
+
+      [WARNING GRT-1285] 1350 nets must cross the edge of the area from
+        (0.0, 27.9) to (12.5, 449.6) um, but at these settings the router
+        counts 1314 tracks across it
+
+  The placer had put about 6,700 cells, 900 of them flops, into the west
+  column. A soft blockage over the column (``top_floorplan.tcl``) cleared it
+  in top-25 and top-26.
+* top-25 (risers, 0.16 um) and top-26 (risers, 0.288 um) routed:
+
+  ==========================  ===========  ===========  ===========
+  figure (SS)                 ae57218      top-25       top-26
+  ==========================  ===========  ===========  ===========
+  lane taps                   330 to 351   363 to 384   428 to 458
+  table tap                   364.6        328.7        390.9
+  lanes' registers            665 to 725   630 to 700   695 to 774
+  table's registers           548 to 579   603 to 650   666 to 712
+  top's registers             508 to 750   428 to 903   495 to 982
+  setup WNS, flow final       -130.3       -189.9       -183.9
+  hold cells                  12.8%        18.9%        19.7%
+  ==========================  ===========  ===========  ===========
+
+  The risers brought most of the top's registers (the skids and counters) to
+  545 to 600 ps, but 40 to 100 ps before the lanes' registers. Four loads at
+  each drop's end made the lanes' taps about 30 ps later, so the table's
+  branch, which has none, came 35 to 55 ps early. The tree builder hung the
+  clock gate of lane 0's configuration skid 13 buffers of fanout two below
+  its root, and those 1,284 flops came at 833 to 839 ps. The wide trunk was
+  60 to 75 ps slower than the narrow one; its larger capacitance on the same
+  repeaters outweighs its lower resistance.
+
+Those trials were not adopted as they stood.
+
+The top's tree of commit 2d2cf88
+--------------------------------
+
+Runs top-29 and top-30 took the risers further, on the partitions of
+top-28:
+
+* One buffer beside each lane's tap drives both risers, so that the branch's
+  end carries three loads, as the table's tap balances.
+* Each riser ends in two roots, one for the strip's registers, whose tree the
+  builder makes, and one with no tree for its clock gates. The trees behind
+  the gates are built first. A gate then comes a root buffer and a short wire
+  after the riser, and the builder can no longer delay it inside a register
+  tree.
+* The drops take the line in each channel farthest from the supply's via
+  columns. Lane 2's drop had run on a column's line, zigzagging through 50
+  vias around the stacks, and came 19 ps after lane 1's.
+* top-30 puts the gates whose own trees are deeper than 180 ps (the reply
+  registers, which stand in both strips, and the table's write registers) on
+  early roots at the H's west and east points again.
+
+==========================  ==============  ==============  ==============
+figure (SS)                 top-28          top-29          top-30
+==========================  ==============  ==============  ==============
+taps                        341 to 362      336 to 351      333 to 347
+tap spread                  21.6            15.0            14.4
+top's registers             468 to 740      436 to 836      435 to 685
+top's, 10th to 90th pct.    --              588 to 632      571 to 623
+lanes' and table's          606 to 660      586 to 657      577 to 654
+pin to register             739.9           835.8           684.8
+setup WNS, flow             -107.9          -55.3           -115.0
+setup TNS, flow             -25.3 ns        -124 ns         -9.0 ns
+hold WNS, flow              -9.5            -11.2           -16.2
+hold cells                  16.7%           15.0%           15.1%
+==========================  ==============  ==============  ==============
+
+The top's registers now stand with the partitions', but for the counters'
+keep registers at the ports (435 to 560 ps), whose trees are one or two
+buffers deep under roots of a thousand registers. Every worst path of
+top-28 to top-30 is the table's response to lane 0 across the top, about
+540 ps of BUFx2 strings from the repair, which the tree does not move. The
+trunk still takes 347 ps from the pin to the last tap, against 320 ps.
