@@ -30,6 +30,9 @@ export TOP_TABLE_CHANNEL = 11
 export TOP_TABLE_BOTTOM = 4.8
 export TOP_KEEPOUT = 60
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+# The top's buses run up to 400 um across the strips. Repair strung BUFx2
+# along them, about 540 ps from the table to lane 0.
+export LEVEL_DONT_USE = BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # Synthesis buffers are sized for wires of no length, and placement rebuilds

@@ -122,7 +122,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.def
 # CLOCK TREE
 # The tree starts from the repaired placement, which the stock tree step would skip.
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
-	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(LAYOUT_FLOW_ARGS) $(TOP_GATED_CTS_ARGS))
+	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,capstan_encap) $(TOP_GATED_CTS_ARGS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.def
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
