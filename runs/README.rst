@@ -133,6 +133,9 @@ top-27      top           final       -130.1  -2.2e5  -76.6    --        0    --
 top-28      top           final       -107.9  -25345  -9.5     0         0    10,532  83,262
 top-29      top           final       -55.3   -1.2e5  -11.2    --        --   --      80,693
 top-30      top           final       -115.0  -8992   -16.2    --        0    10,337  81,082
+top-31      top           final       -32.1   -2787   -9.8     --        0    --      75,981
+top-32      top           final       -32.1   -2787   -9.8     --        0    --      75,981
+top-33      top           final       -86.8   -27740  +1.3     --        0    --      77,714
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -179,7 +182,8 @@ Records
   to the strips (top-23 to top-26); top-27 and top-28 are main's top on the
   new partitions, at commits 0726ab1 and 14f2450, and top-29 and top-30 the
   top's tree with risers and roots of their own for the clock gates (top-30
-  is commit 2d2cf88).
+  is commit 2d2cf88); top-31 bars BUFx2 and BUFx3 from the top's repair
+  (commit 728e653), top-32 and top-33 are trials on it.
 * ``lane_closure.rst``: the lane's scan chains stitched by clock gate and
   its tree's slew aim at 40 ps (close-0 is main at commit ae57218 in the
   same session, close-1 to close-3 the changes; sign-off rows are

@@ -156,3 +156,37 @@ buffers deep under roots of a thousand registers. Every worst path of
 top-28 to top-30 is the table's response to lane 0 across the top, about
 540 ps of BUFx2 strings from the repair, which the tree does not move. The
 trunk still takes 347 ps from the pin to the last tap, against 320 ps.
+
+Buffers of the top's buses
+--------------------------
+
+Every worst path of top-28 to top-30 ran from the table's response
+registers to lane 0's, across the top on strings of BUFx2 that repair had
+put on the long wires (``max_length``, ``rebuffer`` and ``load_slew``
+cells), about 540 ps of the path. With BUFx2 and BUFx3 barred from the top's
+repair alone (commit 728e653), run top-31 read:
+
+==========================  ===========  ===========
+figure (flow, final)        top-30       top-31
+==========================  ===========  ===========
+setup WNS                   -115.0 ps    -32.1 ps
+setup TNS                   -8.99 ns     -2.79 ns
+hold WNS                    -16.2 ps     -9.8 ps
+hold cells                  15.1%        13.2%
+cells                       81,082       75,981
+==========================  ===========  ===========
+
+The clock report of top-31 reads taps at 335 to 342 ps (6.6 ps of spread),
+the partitions' registers at 581 to 648 ps and the top's at 437 to 646 ps
+(10th to 90th percentile 561 to 613 ps), 648.2 ps of insertion and 211.4 ps
+of skew. Its flat timing reads -59.2 ps of setup (the top's ``egr_ready``
+into the egress skids' clock gates; table to lane -31.5 ps, top to lane
+-29.9 ps) and -6.3 ps of hold at FF on the top's egress outputs.
+
+Two trials on top-31 were not kept. top-32 gave the top's tree builder
+``-may_skew 0``, in case the counters' port registers came early as skew on
+purpose: the layout came out the same as top-31's. top-33 put three buffers
+ahead of each root of ungated registers, since those hang one or two buffers
+below their root while the gated registers come a gate and its tree after
+theirs: the top's registers spread from 505 to 723 ps, the taps from 332 to
+353 ps, and setup fell to -86.8 ps.

@@ -53,3 +53,45 @@ of SPEF pins that the netlist lacks (``clock_branch_u_table_1:74 not
 found``), the same name clash, which may be what kept it running; that was
 not checked. The DRC had not ended when the session's time ran out, so this
 run has no verdict line. It took 1 hour 40 minutes up to that point.
+
+Second whole run, on top-28
+---------------------------
+
+``signoff run signoff/capstan_encap.toml --record -j 6`` on the routed top
+of commit 14f2450 (run top-28, with the partitions of lane-13 and table-14
+as macros), with ``patience = 5``. The trunk's renamed nets cleared the
+check that had stopped on them in top-22: rtl, structure, equiv, power,
+ir, gatesim and parasitics pass, and the table's
+view no longer asks more than the clock (min_period passes). Those checks
+still show as failed in this run, because their rows stood in
+``signoff/pending`` while nothing failed under them::
+
+    fail pending/*: nothing fails under the pending row
+         capstan_encap:structure: remove the row
+
+The timing audit, which had not finished in 60 minutes in top-22, took 75
+minutes (constrained, exceptions and sdc pass; clocks is open). The real
+misses::
+
+    FAIL  slack
+      fail setup/func/SS: -0.10376 ns, u_table/rsp_action[58] to
+           u_lane0/tbl_rsp_action[58]; 4152 of 31425 endpoints miss
+      fail hold/func/FF: -0.049624 ns, ing_valid[3] to g_ingress[3].
+           u_ingress_count.keep_taken[42]; 2244 of 31425 endpoints miss
+           (hold at SS -27.1 ps and TT -38.2 ps, shift mode the same)
+      fail output_setup/func/SS: -0.007894 ns, u_reset.port_open[1] to
+           ing_ready[1]; 1 of 2316 endpoints
+    OPEN  clocks
+      fail port_skew/func/SS/clk: 0.14017 ns (at most 0.037),
+           g_ingress[0].u_ingress_count.keep_taken[11] at 0.4929, mean
+           0.6331; 1479 of 7980 port registers over
+
+* Setup: the table's responses cross the top to lane 0 on strings of BUFx2
+  from the repair (about 540 ps), fixed since in top-31 (-32.1 ps in the
+  flow, runs/clock_insertion.rst).
+* Hold and port skew: the counters' port registers (``keep_taken``) sit one
+  or two buffers below their roots and are clocked 100 to 140 ps before the
+  mean of the top's registers, so the inputs at 0 ps of minimum delay miss
+  hold into them, and 1,479 port registers stand more than 37 ps from the
+  mean. The top's tree of top-30 and top-31 brings the skids to the mean,
+  but not those counters.
