@@ -70,7 +70,15 @@ still show as failed in this run, because their rows stood in
          capstan_encap:structure: remove the row
 
 The timing audit, which had not finished in 60 minutes in top-22, took 75
-minutes (constrained, exceptions and sdc pass; clocks is open). The real
+minutes (constrained, exceptions and sdc pass; clocks is open), and the
+whole run 2 hours 25 minutes on six threads. Its verdict::
+
+    SIGNOFF FAIL capstan_encap (not signed off): 15 passed; failed: gatesim,
+      equiv, rtl, structure, power, ir, parasitics, slack, constrained,
+      exceptions, levels; open: crossings, drc, clocks
+
+Of the failed checks only slack and levels failed on the design; the rest
+failed on their stale pending rows alone, which are removed since. The
 misses::
 
     FAIL  slack
@@ -95,3 +103,23 @@ misses::
   hold into them, and 1,479 port registers stand more than 37 ps from the
   mean. The top's tree of top-30 and top-31 brings the skids to the mean,
   but not those counters.
+
+The other misses of the run:
+
+* ``levels``: the partitions' GDS that the top takes had no whole run of
+  their own. lane-11 and table-11 had judged the layouts of ae57218, and the
+  top took those of 14f2450; whole runs of the partitions on the later
+  layouts followed (runs/partition_signoff.rst).
+* ``crossings`` (open): 378 crossings without an entry, the top's scan
+  inputs that pass straight to the partitions' scan inputs
+  (``scan_in[65]`` to ``u_table.scan_in[5]``), which the functional
+  constraints leave untimed. Not mended in this run.
+* ``drc`` (open), on 486 of the die's 2,430 windows::
+
+      fail rule/M6.W.2: 883 of 'Max. vertical width of M6 : 640nm'
+      fail rule/M7.W.2: 813 of 'Max. horizontal width of M7 : 640nm'
+      fail rule/V6.S.1-2-3: 8349 of 'Min. spacing between V6 : 45nm'
+
+  The markers stand at the columns of the top's supply via stacks from M5
+  to M8 in the strips (5.4 um apart), whose M6 and M7 pads and V6 cuts the
+  top's grid script draws. The partitions' own DRC passes.
