@@ -136,6 +136,12 @@ top-30      top           final       -115.0  -8992   -16.2    --        0    10
 top-31      top           final       -32.1   -2787   -9.8     --        0    --      75,981
 top-32      top           final       -32.1   -2787   -9.8     --        0    --      75,981
 top-33      top           final       -86.8   -27740  +1.3     --        0    --      77,714
+ci-7        encap_lane    final       -6.3    -19     -6.2     --        0    11,474  65,684
+ci-7        tunnel_table  final       -40.3   -5105   -6.6     --        0    1,467   10,381
+ci-7        top           final       -32.1   -2787   -9.8     --        0    --      75,981
+lane-13     encap_lane    whole run   -3.5    -8      -8.0     --        0    11,474  65,684
+table-14    tunnel_table  whole run   -27.0   -734    -8.4     --        0    1,467   10,381
+top-28      top           whole run   -103.8  -69640  -49.6    --        --   10,532  83,262
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -174,8 +180,12 @@ Records
 * ``top_signoff.rst``: the top's first whole sign-off run (top-22), which
   stopped in the checks that read its routed netlist on a cell and a net of
   one name, and had no verdict when the session ended.
+* ci-5, ci-6 and ci-7 are CI runs on clean clones of commits 14f2450,
+  6926473 and ed2b56c (about 27, 23 and 19 minutes, each exit 0); ci-7's
+  routed figures equal lane-13, table-14 and top-31.
 * ``partition_signoff.rst``: the partitions' whole sign-off runs lane-11
-  and table-11 on commit ae57218 (the layouts of ci-4).
+  and table-11 on commit ae57218 (the layouts of ci-4), and the whole runs
+  of lane-13 and table-14 (rows "whole run").
 * ``clock_insertion.rst``: the partitions' trees of LVT buffers and their
   common insertion (lane-12 and table-12 in a build of their own, lane-13,
   table-13 and table-14 on main), and trials of the top's tree with risers

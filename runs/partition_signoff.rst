@@ -40,5 +40,29 @@ What followed
 The lane's scan chains now follow its clock gates and its tree aims at 40 ps
 of slew (runs/lane_closure.rst), the table's response registers stand in
 regions beside their pins (runs/table_closure.rst), and both partitions' trees
-take LVT buffers up to one mean insertion (runs/clock_insertion.rst). These
-layouts have not had a whole run yet.
+take LVT buffers up to one mean insertion (runs/clock_insertion.rst). Whole runs on those layouts follow below.
+
+Runs on the layouts of lane-13 and table-14
+-------------------------------------------
+
+The same command on the partitions that commit ed2b56c builds (lane-13 and
+table-14, the partitions of the top's runs top-28 to top-31)::
+
+    SIGNOFF OPEN encap_lane (not signed off): 26 passed; open: slack
+      fail setup/func/SS: -0.003486 ns, tbl_rsp_action[83] to
+           u_lookup.response_action[83]; 5 of 39060 endpoints miss
+      fail hold/func/FF: -0.007962 ns, cfg_wr_data[76] to
+           u_templates.write_data[76]; 188 of 39060 endpoints miss
+      (hold at TT -2.2 ps, shift mode the same)
+
+    SIGNOFF OPEN tunnel_table (not signed off): 26 passed; open: slack
+      fail setup/func/SS: -0.027029 ns, req_index[7] to lookup_index[0][7];
+           43 of 4629 endpoints miss
+      fail output_setup/func/SS: -0.014606 ns, g_replica[1].u_replica.
+           rsp_action[77] to rsp_action[197]; 46 of 498 endpoints miss
+      fail hold/func/FF: -0.008388 ns, req_index[5] to lookup_index[0][5];
+           12 of 4629 endpoints miss (shift mode the same)
+
+The lane's run took 32 minutes on eight threads, the table's 16. Both are
+OPEN: every check passes but slack, whose misses are on the bus ports alone
+and listed in ``signoff/pending``.
