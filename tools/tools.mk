@@ -33,6 +33,12 @@ ECO_REPAIR := tools/route_repair.tcl
 ECO_HOLD_MARGIN_encap_lane := 2
 ECO_HOLD_MARGIN_tunnel_table := 5
 
+# Options of the hold repair within it. Without -hold_missed_only it also
+# pads ends that meet the margin, up to their setup slack. In lane-28 it put
+# 496 hold cells on 536 ends, 417 of which already held 5 to 25 ps at FF, and
+# ten ingress inputs then missed setup at sign-off by up to 2 ps.
+ECO_HOLD_ARGS_encap_lane := -hold_missed_only
+
 # SYNTHESIS
 # synthesize TOP,RTL,SDC,OUT,VT
 synthesize = SYNTH_TOP=$(1) SYNTH_RTL='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_VT='$(5)' \
