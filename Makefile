@@ -154,13 +154,13 @@ build/$(1)/route.odb: build/$(1)/grt.odb
 # The routed database takes the last timing repair on extracted wires, and
 # the stock final steps go on from its result.
 build/$(1)/eco.stamp: build/$(1)/grt.stamp FORCE
-	$$(call stamp,$$@,$$< constraints/$(1).sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN_$(1)))
+	$$(call stamp,$$@,$$< constraints/$(1).sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_$(1)) $(ECO_HOLD_ARGS_$(1))))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp build/$(1)/route.odb
 	$$(call timed,$(1),eco,ECO_DB_IN=build/$(1)/route.odb ECO_DB_OUT=$$@ LEVEL_SDC=constraints/$(1).sdc \
 	  ECO_SLOW_LIBS='$$(call cell_libs,SS)' ECO_FAST_LIBS='$$(call cell_libs,FF)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) REPORTS_DIR=build/$(1) FLOW_SCRIPTS=flow/scripts \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_$(1))' REPORTS_DIR=build/$(1) FLOW_SCRIPTS=flow/scripts \
 	  $$(call layout_script,flow/scripts/eco.tcl,build/$(1)/eco.log))
 	cp $$@ $(call results,$(1))/5_route.odb
 
