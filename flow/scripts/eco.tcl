@@ -10,11 +10,23 @@ foreach library $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(ECO_DB_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# REFERENCE REGISTER
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read, so the routed wires are
+# extracted first. Without them the choice in lane-28 clocked 4.8 ps ahead
+# of the mean at SS, and the repair read the inputs' setup that much better
+# than sign-off.
+set spef [file join $::env(REPORTS_DIR) eco_in.spef]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+file delete $spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT BUFFERS
 # Sign-off wants a buffer between each switching port and the logic. Setup
