@@ -17,3 +17,5 @@ TOP_GATED_CTS_ARGS := -no_timing
 # The top's routed repair aims at 5 ps of hold on extracted wires, as the
 # table's does.
 ECO_HOLD_MARGIN_capstan_encap := 5
+# Its hold repair pads no end that already meets that margin, as the lane's.
+ECO_HOLD_ARGS_capstan_encap := -hold_missed_only
