@@ -34,7 +34,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 # along them, about 540 ps from the table to lane 0.
 export LEVEL_DONT_USE = BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 # Synthesis buffers are sized for wires of no length, and placement rebuilds
 # them anyway.
 export REMOVE_ABC_BUFFERS = 1
