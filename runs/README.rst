@@ -152,6 +152,15 @@ top-44      top           final       -50.0   -11530  -17.9    --        0    --
 lane-28     encap_lane    final       -4.5    --      +3.3     --        0    --      --
 lane-28     encap_lane    whole run   -2.0    -9      pass     --        0    11,578  --
 table-25    tunnel_table  whole run   pass    0       pass     --        0    1,415   --
+lane-29     encap_lane    final       +0.7    0       +2.2     --        0    --      --
+lane-29     encap_lane    sign-off    +1.4    0       +6.3     --        --   --      --
+table-26    tunnel_table  final       -13.6   --      --       --        0    --      --
+table-26    tunnel_table  whole run   pass    0       pass     --        0    1,415   --
+top-47      top           cts         -18.6   -121    -28.5    --        --   9,689   65,207
+top-48      top           route       --      --      --       24,695    --   --      --
+top-49      top           route       --      --      --       3,239     --   --      --
+top-50      top           route       -126.3  -6164   -111.6   102       --   --      --
+top-51      top           final       -40.3   -9905   -8.2     --        0    9,963   70,176
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -197,6 +206,13 @@ Records
   copies and the lanes' own write-bus registers (RTL of commits 660476c,
   61b4a8a and 40de132), and the trials top-34 and top-35 that were not kept;
   top-44 is commit 40de132, lane-28 and table-25 its whole partition runs.
+* ``lane_ingress_hold.rst``: the routed repair's hold cells on ends that
+  already met hold, and the reference register read before the routed wires
+  (lane-29 and table-26, commit c191d85; both whole runs on commit b768c03).
+* ``clock_insertion.rst``, section "Reply stage region": top-45 to top-50
+  are trials of regions for the decoder and the reply stage (top-47 at the
+  tree, top-48 to top-50 at global route, overflow in edges), top-51 is
+  commit 1675776 on the partitions of lane-29 and table-26.
 * ``partition_signoff.rst``: the partitions' whole sign-off runs lane-11
   and table-11 on commit ae57218 (the layouts of ci-4), and the whole runs
   of lane-13 and table-14 (rows "whole run").

@@ -283,3 +283,65 @@ Sign-off's clock check on top-42 (``signoff run signoff/capstan_encap.toml
     pass slew/func/TT: 33.848 ps (at most 60)
 
 It failed only on the pending row of top-28's port skew, which is removed.
+
+Reply stage region
+------------------
+
+The clock report of top-44 read 758.2 ps of insertion at the reply stage's
+registers. Their clock gate hung on an early root, but its own tree spanned
+both strips (430 ps estimated at the tree step, about 150 ps more extracted),
+because the stage takes the decoder's reply in the north strip and feeds the
+reply merge at lane 0's egress in the south strip, and the placer spread its
+260 registers along the west column between them.
+
+An inclusive region now holds the stage in the south strip at lane 0's
+south-west corner (``flow/scripts/top_regions.tcl``). The trials on the way:
+
+* top-45 put the region and one for the decoder in the strips over lanes 0
+  and 1. The scan swap replaces every flop after the floorplan, so the
+  swapped flops had left their groups, and the detailed placer kept every
+  other cell out of both boxes: the egress skids' gated trees grew to 320 to
+  530 ps. The regions are now made after the swap, in the floorplan's post
+  hook.
+* top-47 sized each box for its cells at 35%, at the strips' west ends.
+  Every root and gate of the top then came to 518 to 540 ps at the tree step
+  (target 528.7 ps), but global routing overflowed at the decoder's box,
+  where the west edge's scan wires enter the north strip (24,695 tracks
+  over, 138% at the worst place).
+* top-49 left the decoder free and moved the reply box to the middle of the
+  strip over lane 0 at 20%: 3,239 tracks over beside the box. The decoder's
+  capture gate again came to a tree of 447 ps.
+* top-50 is the reply box alone at the south-west corner at 35%: global
+  routing passed (102 edges over during the iterations, none at the end).
+
+top-51 is top-50's flow on the partitions of lane-29 and table-26, with the
+routed repair padding no end that already meets hold (as the lane's, runs
+``lane_ingress_hold.rst``):
+
+=================================  ============  ============
+figure                             top-44        top-51
+=================================  ============  ============
+taps (SS)                          336 to 356    328 to 343
+tap spread                         20.0          14.6
+top's registers (SS, late)         610 to 758    595 to 662
+insertion, pin to register         758.2         661.6
+skew overall                       148.2         66.2
+skew in top                        148.2         66.2
+flow setup WNS, final              -50.0         -40.3
+flow setup TNS, final              -11.5 ns      -9.9 ns
+flow hold WNS, final               -17.9         -8.2
+hold cells, flow final             21.4%         11.2%
+cells                              89,438        70,176
+flat setup, SS                     -70.9 (1367)  -40.3 (770)
+flat setup, table to lane          -26.4         -23.0
+flat setup, top to lane            -15.7         +16.2
+flat hold, FF                      -22.6 (5221)  -9.0 (425)
+=================================  ============  ============
+
+Still open on top-51: lane 0's tap comes 8 ps after the other taps (343.0
+ps against the plan's 340 ps), so lane 0's registers reach 656.7 ps, and the
+decoder's capture gate, now free again, clocks its request registers at
+641.6 ps. Its worst path runs from them to the counter read stage over
+strings of BUFx2 and BUFx3 (-40.3 ps). The flat hold misses at FF lie on
+inputs into registers whose roots took six delay buffers: balanced at SS,
+they come about 44 ps after the top's mean at FF (366.6 ps).

@@ -17,30 +17,30 @@ capstan_encap,wire_length_um,983528
 encap_lane,bench_lane_mpps,337.84
 encap_lane,bench_traffic_end_ns,3695.6
 encap_lane,bench_traffic_start_ns,735.6
-encap_lane,cell_area_um2,11577.8
+encap_lane,cell_area_um2,11550.5
 encap_lane,core_area_um2,36361.1
 encap_lane,die_area_um2,37419.6
 encap_lane,excepted_endpoints,0
 encap_lane,exceptions,2
-encap_lane,hold_slack_ns,0.007656
+encap_lane,hold_slack_ns,0.006332
 encap_lane,period_ns,0.74
-encap_lane,power_mw,95.8759
-encap_lane,setup_slack_ns,-0.002015
+encap_lane,power_mw,95.8192
+encap_lane,setup_slack_ns,0.001447
 encap_lane,synth_cells,52153
 encap_lane,timed_endpoints,79490
-encap_lane,wire_length_um,808789
+encap_lane,wire_length_um,808248
 tunnel_table,bench_lane_mpps,337.84
 tunnel_table,bench_traffic_end_ns,3695.6
 tunnel_table,bench_traffic_start_ns,735.6
-tunnel_table,cell_area_um2,1414.51
+tunnel_table,cell_area_um2,1414.86
 tunnel_table,core_area_um2,39129.8
 tunnel_table,die_area_um2,40124.7
 tunnel_table,excepted_endpoints,0
 tunnel_table,exceptions,2
-tunnel_table,hold_slack_ns,0.007697
+tunnel_table,hold_slack_ns,0.008108
 tunnel_table,period_ns,0.74
-tunnel_table,power_mw,159.508
-tunnel_table,setup_slack_ns,0.004942
+tunnel_table,power_mw,159.509
+tunnel_table,setup_slack_ns,0.004617
 tunnel_table,synth_cells,5666
 tunnel_table,timed_endpoints,10254
-tunnel_table,wire_length_um,391407
+tunnel_table,wire_length_um,391412
