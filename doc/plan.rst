@@ -222,7 +222,11 @@ and M6 (0.064 um), which give 36.5 horizontal tracks per micron of height.
   the reply merge, the other counters, and the action buses of lanes 0 to 2
   (134 wires each), which run east to the table on M4 and M6. Under lane 2 the
   402 bus wires take 44% of the strip's 911 tracks, and the cells about a
-  quarter of its area.
+  quarter of its area. The reply stage (260 flip-flops between the decoder
+  and the reply merge) is held in a small region at lane 0's south-west
+  corner, because left free it spread up the west column and its clock
+  gate's tree came 100 ps over the insertion limit (record of the clock
+  insertion, Reply stage region).
 * West column, 12 um. It carries the clock from its pin at mid-edge to the
   north strip, and ``rst_n``, ``scan_en`` and the scan wires to both strips,
   because lane 0 would otherwise own the west edge between the strips. The
