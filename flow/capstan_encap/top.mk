@@ -21,7 +21,7 @@ corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 TOP_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.tcl flow/scripts/top_regions.tcl flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl flow/scripts/layout_summary.tcl flow/scripts/write_def.tcl
 TOP_CTS_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/cts_pre.tcl \
-  flow/scripts/cts_post.tcl flow/scripts/top_clock_tree.tcl $(TOP_TRUNK_ROUTING)
+  flow/scripts/cts_post.tcl flow/scripts/top_clock_tree.tcl flow/scripts/clock_units.tcl $(TOP_TRUNK_ROUTING)
 TOP_ROUTE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_grt.tcl
 TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tcl flow/scripts/scan_report.tcl \
   flow/scripts/scan_count.tcl flow/scripts/ir_estimate.tcl flow/scripts/top_supply_rc.tcl flow/scripts/write_def.tcl
@@ -152,15 +152,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 	$(call top_def,route)
 
 # ROUTED REPAIR
-# The partitions are timed by their routed views at both corners.
+# The partitions are timed by their routed views at both corners. The chains
+# ahead of the top's clock units are trimmed on the routed wires first, and
+# the repair hook runs after them.
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
 	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' ECO_REPAIR=$(ECO_REPAIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
+	  ECO_REPAIR=flow/scripts/top_clock_trim.tcl TOP_ROUTED_REPAIR=$(ECO_REPAIR) TOP_VIEWS=$(TOP_VIEWS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_capstan_encap)' REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -1,0 +1,101 @@
+proc view_table {text type slew} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $type]
+  if {![regexp $pattern $text -> template values]} {
+    error "clock_units: the view has no $type clock tree path"
+  }
+  set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "clock_units: the view has no transition index for $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  set last [expr {[llength $index] - 2}]
+  for {set at 0} {$at < $last && $slew > [lindex $index [expr {$at + 1}]]} {incr at} {}
+  lassign [lrange $index $at [expr {$at + 1}]] x0 x1
+  lassign [lrange $values $at [expr {$at + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc partition_insertion {inst} {
+  set file [open [file join $::env(TOP_VIEWS) [[$inst getMaster] getName]_slow.lib]]
+  set text [read $file]
+  close $file
+  set slew [get_property [get_pins [$inst getName]/clk] slew_max_rise]
+  expr {([view_table $text min $slew] + [view_table $text max $slew]) / 2}
+}
+
+proc clock_mid_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_units: no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# clock_registers_below PIN lists the register clock pins that the output PIN
+# reaches through buffers and inverters, without crossing a clock gate.
+proc clock_registers_below {pin} {
+  set found {}
+  set queue [list [get_nets -of_objects $pin]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_nets -quiet -of_objects $output] ne ""} {
+          lappend queue [get_nets -of_objects $output]
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_mean_arrival {registers} {
+  set sum 0.0
+  foreach pin $registers {
+    set sum [expr {$sum + [clock_mid_arrival $pin]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+# partition_mean_arrival gives the partitions' mean register arrival at SS,
+# each partition's clock pin plus the insertion of its slow view.
+proc partition_mean_arrival {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set insertion [partition_insertion $inst]
+      lappend arrivals [expr {[clock_mid_arrival [get_pins [$inst getName]/clk]] + $insertion}]
+      utl::info FLW 942 [format "Partition %s: %.1f ps of insertion in its view." [$inst getName] $insertion]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# clock_units lists the top's units of registers, each as its name, the input
+# pin ahead of which its chain of delay buffers stands, and its registers:
+# every root of registers and every clock gate.
+proc clock_units {} {
+  set units {}
+  foreach cell [get_cells clock_root_*] {
+    set name [get_full_name $cell]
+    if {[string match clock_root_gates_* $name]} continue
+    set registers [clock_registers_below [get_pins $name/Y]]
+    if {[llength $registers]} {
+      lappend units [list $name [get_pins $name/A] $registers]
+    }
+  }
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set name [get_full_name $cell]
+    set registers [clock_registers_below [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[llength $registers]} {
+      lappend units [list $name [get_pins $name/CLK] $registers]
+    }
+  }
+  return $units
+}
