@@ -308,9 +308,25 @@ set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}
 # 0.288 um and wider only, so double width (0.064 um) was routed at the least
 # width as taper, without the rule's spacing, and the routed trunk came 100 ps
 # slower than estimated. The width is set in the flow's settings.
+#
+# The climb and lane 0's drop and risers run in the west column, where the
+# column's signals coupled 10.4 fF onto lane 0's drop against 7.4 fF onto
+# lane 1's in its channel, on the same length and resistance, and lane 0's
+# tap came 8 ps after the others. Nets driven from the column keep twice the
+# trunk's spacing.
 create_ndr -name clock_trunk -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *2}
+create_ndr -name clock_column -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *4}
 foreach net [concat [list $clock_net] $::trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set rule clock_trunk
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [microns [[[$iterm getInst] getBBox] xMin]] < $column_east} {
+      set rule clock_column
+    }
+  }
+  if {[$net getName] eq [$clock_net getName]} {
+    set rule clock_column
+  }
+  assign_ndr -ndr $rule -net [$net getName]
 }
 set ::top_trunk_nets [lmap net $::trunk_nets {$net getName}]
 source $::env(TOP_TRUNK_ROUTING)
