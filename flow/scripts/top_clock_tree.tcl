@@ -308,9 +308,25 @@ set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}
 # 0.288 um and wider only, so double width (0.064 um) was routed at the least
 # width as taper, without the rule's spacing, and the routed trunk came 100 ps
 # slower than estimated. The width is set in the flow's settings.
+#
+# The climb and lane 0's drop and risers run in the west column, where the
+# column's signals coupled 10.4 fF onto lane 0's drop against 7.4 fF onto
+# lane 1's in its channel, on the same length and resistance, and lane 0's
+# tap came 8 ps after the others. Nets driven from the column keep twice the
+# trunk's spacing.
 create_ndr -name clock_trunk -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *2}
+create_ndr -name clock_column -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *4}
 foreach net [concat [list $clock_net] $::trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set rule clock_trunk
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [microns [[[$iterm getInst] getBBox] xMin]] < $column_east} {
+      set rule clock_column
+    }
+  }
+  if {[$net getName] eq [$clock_net getName]} {
+    set rule clock_column
+  }
+  assign_ndr -ndr $rule -net [$net getName]
 }
 set ::top_trunk_nets [lmap net $::trunk_nets {$net getName}]
 source $::env(TOP_TRUNK_ROUTING)
@@ -385,6 +401,8 @@ foreach tap $taps {
   report_arrival -scene slow -digits 1 [get_pins [lindex $tap 0]/clk]
 }
 
+source $::env(FLOW_SCRIPTS)/clock_units.tcl
+
 # REGISTERS AT THE PARTITIONS' INSERTION
 # The tree builder balances each root's registers among themselves only. A
 # strip root with a hundred ungated registers gets a tree one or two buffers
@@ -399,71 +417,6 @@ foreach tap $taps {
 # clock tree path of its slow view, after the arrival at its clock pin. That
 # midpoint came within 2 ps of the routed lane's and table's mean insertion,
 # where their own tree steps had estimated 24 and 31 ps more.
-proc view_table {text type slew} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $type]
-  if {![regexp $pattern $text -> template values]} {
-    error "top_clock_tree: the view has no $type clock tree path"
-  }
-  set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
-  if {![regexp $pattern $text -> index]} {
-    error "top_clock_tree: the view has no transition index for $template"
-  }
-  set index [split $index ,]
-  set values [split $values ,]
-  set last [expr {[llength $index] - 2}]
-  for {set at 0} {$at < $last && $slew > [lindex $index [expr {$at + 1}]]} {incr at} {}
-  lassign [lrange $index $at [expr {$at + 1}]] x0 x1
-  lassign [lrange $values $at [expr {$at + 1}]] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-proc partition_insertion {inst} {
-  set file [open [file join $::env(TOP_VIEWS) [[$inst getMaster] getName]_slow.lib]]
-  set text [read $file]
-  close $file
-  set slew [get_property [get_pins [$inst getName]/clk] slew_max_rise]
-  expr {([view_table $text min $slew] + [view_table $text max $slew]) / 2}
-}
-
-proc clock_mid_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "top_clock_tree: no rising clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
-
-# clock_registers_below PIN lists the register clock pins that the output PIN
-# reaches through buffers and inverters, without crossing a clock gate.
-proc clock_registers_below {pin} {
-  set found {}
-  set queue [list [get_nets -of_objects $pin]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV)} $master]} {
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {[get_nets -quiet -of_objects $output] ne ""} {
-          lappend queue [get_nets -of_objects $output]
-        }
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        lappend found $load
-      }
-    }
-  }
-  return $found
-}
-
-proc clock_mean_arrival {registers} {
-  set sum 0.0
-  foreach pin $registers {
-    set sum [expr {$sum + [clock_mid_arrival $pin]}]
-  }
-  expr {$sum / [llength $registers]}
-}
-
 proc balance_top_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -471,33 +424,8 @@ proc balance_top_registers {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set insertion [partition_insertion $inst]
-      lappend arrivals [expr {[clock_mid_arrival [get_pins [$inst getName]/clk]] + $insertion}]
-      utl::info FLW 942 [format "Partition %s: %.1f ps of insertion in its view." [$inst getName] $insertion]
-    }
-  }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-  # Each unit is the input pin ahead of which its chain grows, and its registers.
-  set units {}
-  foreach cell [get_cells clock_root_*] {
-    set name [get_full_name $cell]
-    if {[string match clock_root_gates_* $name]} continue
-    set registers [clock_registers_below [get_pins $name/Y]]
-    if {[llength $registers]} {
-      lappend units [list $name [get_pins $name/A] $registers]
-    }
-  }
-  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
-    set name [get_full_name $cell]
-    set registers [clock_registers_below [get_pins -of_objects $cell -filter "direction == output"]]
-    if {[llength $registers]} {
-      lappend units [list $name [get_pins $name/CLK] $registers]
-    }
-  }
+  set target [partition_mean_arrival]
+  set units [clock_units]
 
   set means {}
   set steps {}
