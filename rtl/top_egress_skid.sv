@@ -20,7 +20,6 @@ module top_egress_skid #(
   logic             write_select;   // entry that takes the next beat
   logic             push;
   logic             pop;
-  logic [WIDTH-1:0] entry_data [2];
   logic [1:0]       entry_clk;
 
   // The entry that holds the oldest beat is kept in one register for each
@@ -70,14 +69,16 @@ module top_egress_skid #(
       .gated_clk (entry_clk[entry])
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge entry_clk[entry]) begin
-      entry_data[entry] <= in_data;
+      data <= in_data;
     end
   end
 
   always_comb begin
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      out_data[bit_index] = slice_select[bit_index / SLICE_BITS] ? entry_data[1][bit_index] : entry_data[0][bit_index];
+      out_data[bit_index] = slice_select[bit_index / SLICE_BITS] ? g_entry[1].data[bit_index] : g_entry[0].data[bit_index];
     end
   end
 
