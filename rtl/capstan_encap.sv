@@ -95,8 +95,6 @@ module capstan_encap
   // configuration, partition side
   logic [LANES-1:0]              cfg_hold;
   logic [LANES-1:0]              lane_wr_valid;
-  logic [TEMPLATE_ADDR_BITS-1:0] lane_wr_addr [LANES];
-  logic [WORD_BITS-1:0]          lane_wr_data [LANES];
   logic [LANES-1:0]              lane_wr_clk;
   logic                          table_wr_valid;
   logic                          table_wr_raw;
@@ -311,9 +309,12 @@ module capstan_encap
       .gated_clk (lane_wr_clk[lane])
     );
 
+    logic [TEMPLATE_ADDR_BITS-1:0] addr;
+    logic [WORD_BITS-1:0]          data;
+
     always_ff @(posedge lane_wr_clk[lane]) begin
-      lane_wr_addr[lane] <= addr_stage;
-      lane_wr_data[lane] <= data_stage;
+      addr <= addr_stage;
+      data <= data_stage;
     end
   end
 
@@ -495,8 +496,8 @@ module capstan_encap
     .tbl_rsp_action (rsp_action[ACTION_BITS*0 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*0 +: 2]),
     .cfg_wr_valid   (lane_wr_valid[0]),
-    .cfg_wr_addr    (lane_wr_addr[0]),
-    .cfg_wr_data    (lane_wr_data[0]),
+    .cfg_wr_addr    (g_lane_wr[0].addr),
+    .cfg_wr_data    (g_lane_wr[0].data),
     .cfg_hold       (cfg_hold[0]),
     .tbl_drained    (drained[0]),
     .evt_drop       (drop[0])
@@ -525,8 +526,8 @@ module capstan_encap
     .tbl_rsp_action (rsp_action[ACTION_BITS*1 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*1 +: 2]),
     .cfg_wr_valid   (lane_wr_valid[1]),
-    .cfg_wr_addr    (lane_wr_addr[1]),
-    .cfg_wr_data    (lane_wr_data[1]),
+    .cfg_wr_addr    (g_lane_wr[1].addr),
+    .cfg_wr_data    (g_lane_wr[1].data),
     .cfg_hold       (cfg_hold[1]),
     .tbl_drained    (drained[1]),
     .evt_drop       (drop[1])
@@ -555,8 +556,8 @@ module capstan_encap
     .tbl_rsp_action (rsp_action[ACTION_BITS*2 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*2 +: 2]),
     .cfg_wr_valid   (lane_wr_valid[2]),
-    .cfg_wr_addr    (lane_wr_addr[2]),
-    .cfg_wr_data    (lane_wr_data[2]),
+    .cfg_wr_addr    (g_lane_wr[2].addr),
+    .cfg_wr_data    (g_lane_wr[2].data),
     .cfg_hold       (cfg_hold[2]),
     .tbl_drained    (drained[2]),
     .evt_drop       (drop[2])
@@ -585,8 +586,8 @@ module capstan_encap
     .tbl_rsp_action (rsp_action[ACTION_BITS*3 +: ACTION_BITS]),
     .tbl_rsp_status (rsp_status[2*3 +: 2]),
     .cfg_wr_valid   (lane_wr_valid[3]),
-    .cfg_wr_addr    (lane_wr_addr[3]),
-    .cfg_wr_data    (lane_wr_data[3]),
+    .cfg_wr_addr    (g_lane_wr[3].addr),
+    .cfg_wr_data    (g_lane_wr[3].data),
     .cfg_hold       (cfg_hold[3]),
     .tbl_drained    (drained[3]),
     .evt_drop       (drop[3])
