@@ -185,12 +185,13 @@ Shift protocol:
 Power
 -----
 
-VDD and VSS are on the block's M9 straps, 46 of each net, 1.6 um wide (a few
-0.4 um) at a 10.8 um pitch over the height of the die, with M8 straps of the
-same size below them. The block's drop was analysed with every M9 strap held
-at the supply over its whole length, so the chip's grid above M9 must reach
-every strap of each net along its length. The drop in that grid is outside
-the block's share.
+VDD and VSS are on the block's M9 straps, 100 of each net, 0.8 um wide at a
+5.4 um pitch over the height of the die, with M8 straps 1.6 um wide at a
+10.8 um pitch below them. The 22 M9 straps that cross the keep-out are pins
+only up to its south edge. The block's drop was analysed with every M9 pin
+held at the supply over its whole length, so the chip's grid above M9 must
+reach every pin of each net along its length. The drop in that grid is
+outside the block's share.
 
 The static drop limit is 3% per rail, shared between the levels because their
 drops add: 1.0% inside each partition and 2.0% in the top. Power and current
@@ -208,9 +209,9 @@ block               559.8       799.6             not measured     3.0%
 ==================  ==========  ================  ===============  ===========
 
 * The SRAMs make 59.1 mW of a lane and 156.8 mW of the table in these runs.
-* The top's drop was measured with its own cells alone. With the partitions'
-  currents spread over their supply pins it is not measured yet, so the
-  block's drop is not stated.
+* The top's drop in the table was measured with its own cells alone. With
+  each partition's power drawn at its supply pins as well, the top's drop is
+  1.21% on VDD and 1.14% on VSS (run top-61). The block's drop is not stated.
 
 Keep-out
 --------
