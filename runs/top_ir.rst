@@ -120,7 +120,12 @@ V7.M8.AUX.2    106,802   200,564
 
 The last four rows are rules that stock blocks break too, and the AUX rows
 double with the stacks. The hand-off LEF check and the floorplan check of
-top-61 pass.
+top-61 pass, and so do the sign-off command's grid, macros and routing checks
+(``--only grid,macros,routing``).
+
+The sign-off command's own drc (``--only drc``) on top-61 was stopped after 82
+minutes, with about 200 of its 486 windows done, and gave no verdict. The
+deck's cell and partition layers are therefore unchecked on top-61.
 
 Timing
 ------
