@@ -161,6 +161,13 @@ top-48      top           route       --      --      --       24,695    --   --
 top-49      top           route       --      --      --       3,239     --   --      --
 top-50      top           route       -126.3  -6164   -111.6   102       --   --      --
 top-51      top           final       -40.3   -9905   -8.2     --        0    9,963   70,176
+top-51      top           whole run   -56.5   -78510  -39.6    --        pass 9,963   70,176
+top-52      top           final       -46.4   -9800   -2.6     --        0    --      73,106
+top-54      top           final       -47.5   -5949   -22.2    --        0    --      --
+top-55      top           final       -144.4  -46242  -3.0     --        0    10,191  70,881
+top-56      top           final       -211.2  -55241  -2.2     --        0    --      --
+top-57      top           placement   --      --      --       --        --   --      --
+top-61      top           final       -74.9   -22550  -0.3     --        0    --      71,512
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -209,6 +216,16 @@ Records
 * ``lane_ingress_hold.rst``: the routed repair's hold cells on ends that
   already met hold, and the reference register read before the routed wires
   (lane-29 and table-26, commit c191d85; both whole runs on commit b768c03).
+* ``top_signoff.rst``, section "The third whole run": top-51's whole run
+  (commit ffa5a56) and the rtl check's arrays (top-54 and top-55, commits
+  4c78d70 and the next; top-55 is the first build with both).
+* ``top_clock_corners.rst``: the delay chains trimmed on routed wires and
+  the west column's trunk spacing (top-52 kept, top-53 not kept).
+* ``top_input_hold.rst``: trials on the inputs' hold padding (top-70 to
+  top-78 in a build of their own, none kept).
+* ``top_ir.rst``: the top's drop with the partitions' currents, the M9
+  straps split at the keep-out and halved in pitch (top-60 and top-61 in a
+  build of their own).
 * ``clock_insertion.rst``, section "Reply stage region": top-45 to top-50
   are trials of regions for the decoder and the reply stage (top-47 at the
   tree, top-48 to top-50 at global route, overflow in edges), top-51 is

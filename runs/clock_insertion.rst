@@ -345,3 +345,14 @@ decoder's capture gate, now free again, clocks its request registers at
 strings of BUFx2 and BUFx3 (-40.3 ps). The flat hold misses at FF lie on
 inputs into registers whose roots took six delay buffers: balanced at SS,
 they come about 44 ps after the top's mean at FF (366.6 ps).
+
+Two later trials were not kept. Both started from top-55 (the RTL of the
+rtl check's fix, whose flow put the decoder's request registers 470 um from
+the reply stage and ended at -144.4 ps on that path, over strings of BUFx2,
+BUFx3 and HB1 buffers that repair had laid before the routed stage):
+
+* top-56 barred BUFx2 and BUFx3 from the routed repair as well. It could
+  not take out the chains laid earlier and ended at -211.2 ps.
+* top-57 put the reply stage's region in the middle of the west column, half
+  way between the decoder and the merge. Global placement stopped, because
+  the column has no free row area for a region (GPL-0303).

@@ -123,3 +123,65 @@ The other misses of the run:
   The markers stand at the columns of the top's supply via stacks from M5
   to M8 in the strips (5.4 um apart), whose M6 and M7 pads and V6 cuts the
   top's grid script draws. The partitions' own DRC passes.
+
+The third whole run: top-51
+---------------------------
+
+top-51 is ``signoff run signoff/capstan_encap.toml --record -j 8`` at commit
+ffa5a56, on the routed top of top-51 (the reply stage in its region, the
+routed repair padding only ends that miss hold) and the partitions of
+lane-29 and table-26, whose own whole runs passed on the same GDS. It took
+90 minutes, most of them in drc::
+
+    SIGNOFF FAIL capstan_encap (not signed off): 26 passed; failed: rtl, ir, slack
+
+Passed since top-28: ``levels`` (both partitions' runs PASS on the GDS the
+top takes), ``clocks`` (port skew among them), ``crossings`` (the scan
+inputs' entry with its reason), and ``drc`` on 486 of 2,430 windows with no
+class of marker beyond the stock blocks' (the grid of runs/top_drc.rst).
+
+==========================  ==================  ==================
+check                       top-28              top-51
+==========================  ==================  ==================
+setup, func, SS             -103.8 (4,152)      -56.5 (5,027)
+hold, FF                    -49.6 (2,244)       -39.6 (7,594)
+hold, SS                    -27.1               -10.9 (19)
+ir, VDD / VSS               not judged          6.10% / 2.78%
+levels                      FAIL                pass
+clocks                      FAIL (port skew)    pass
+crossings                   FAIL (378)          pass
+drc                         FAIL (M6, M7, V6)   pass
+rtl                         pass                error
+==========================  ==================  ==================
+
+Counts of missing ends are in parentheses.
+
+* Slack. The worst setup path is ``egr_ready[3]`` into
+  ``g_egress[3].u_skid.full``: the reference register's late arrival is
+  709 ps and the port register's early one 592 ps, a gap of about 60 ps of
+  derate on paths that share no clock and 55 ps of imbalance, ahead of 249
+  ps of input path. The worst hold path at FF is ``ing_keep[14]`` into
+  ``g_ingress[0].u_ingress_count.keep_taken[14]``, whose root took seven
+  delay buffers to reach the mean at SS (runs/top_clock_corners.rst).
+* ir. The command now adds each partition's own run's power at its
+  instance. The worst point is at the table, 42.7 mV on VDD and 19.5 mV on
+  VSS, against the top's 2% share; the top's own cells alone read 1.03% and
+  0.96%. The grid into the table is the next work.
+* rtl. The check stopped before comparing anything::
+
+      error run: read_slang: these cells are in no Liberty file and no
+        [[macro]]: $mem_v2; read_verilog: yosys exited with 1:
+        rtl/capstan_encap.sv:3: ERROR: syntax error, unexpected TOK_IMPORT
+
+  The top's egress skid (commit 61b4a8a) kept its two entries in one
+  unpacked array written from two gated clocks, which the RTL reader takes
+  as a memory. Each entry now has its own register in its generate block
+  (run top-54), with no change of function. top-54's partial run still
+  stopped on two more such arrays, each lane's template write registers
+  (``lane_wr_addr`` and ``lane_wr_data``, written from four gated clocks),
+  which now stand in each lane's generate block too. On top-55
+  ``--only rtl,equiv`` passes both (87 of 49,673 compare points rest on
+  random cycles, the counters' partial sums as before), and ``--only
+  design,bench`` passes on the changed RTL.
+* The stale pending row of top-28's output setup failed the slack check and
+  is removed.
