@@ -168,6 +168,7 @@ top-55      top           final       -144.4  -46242  -3.0     --        0    10
 top-56      top           final       -211.2  -55241  -2.2     --        0    --      --
 top-57      top           placement   --      --      --       --        --   --      --
 top-61      top           final       -74.9   -22550  -0.3     --        0    --      71,512
+top-62      top           final       -212.6  -67932  -2.5     --        0    10,102  71,555
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
