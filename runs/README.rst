@@ -217,6 +217,8 @@ Records
 * ``lane_ingress_hold.rst``: the routed repair's hold cells on ends that
   already met hold, and the reference register read before the routed wires
   (lane-29 and table-26, commit c191d85; both whole runs on commit b768c03).
+* ci-12 is the CI run of commit a81e086 on a clean clone (about 21
+  minutes, exit 0); its top equals top-62 figure for figure.
 * ``top_signoff.rst``, section "The third whole run": top-51's whole run
   (commit ffa5a56) and the rtl check's arrays (top-54 and top-55, commits
   4c78d70 and the next; top-55 is the first build with both).
