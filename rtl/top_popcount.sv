@@ -17,8 +17,10 @@ module top_popcount
   localparam int GROUPS = KEEP_BITS / GROUP_BITS;
   localparam int COUNT_BITS = $clog2(KEEP_BITS) + 1;
 
+  logic [KEEP_BITS-1:0]  keep_pin;
+  logic                  last_pin;
+  logic                  transfer_taken;
   logic [KEEP_BITS-1:0]  keep_taken;
-  logic                  packet_taken;
   logic [4:0]            group_count [GROUPS];
   logic [4:0]            partial [GROUPS];
   logic                  packet_early;
@@ -26,16 +28,23 @@ module top_popcount
   logic [COUNT_BITS-1:0] total;
 
   // PIN REGISTER
-  // The pins arrive late in the cycle, so they are only gated and taken.
+  // The pins arrive late in the cycle and must also meet hold against the
+  // block's mean clock arrival, so each pin goes straight into a register.
+  // The keep bits are gated by the transfer one stage later.
+  always_ff @(posedge clk) begin
+    keep_pin <= keep;
+    last_pin <= last;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      keep_taken <= '0;
-      packet_taken <= 1'b0;
+      transfer_taken <= 1'b0;
     end else begin
-      keep_taken <= transfer ? keep : '0;
-      packet_taken <= transfer && last;
+      transfer_taken <= transfer;
     end
   end
+
+  assign keep_taken = transfer_taken ? keep_pin : '0;
 
   // GROUP SUMS
   always_comb begin
@@ -54,7 +63,7 @@ module top_popcount
         partial[group] <= '0;
       end
     end else begin
-      packet_early <= packet_taken;
+      packet_early <= transfer_taken && last_pin;
       for (int group = 0; group < GROUPS; group++) begin
         partial[group] <= group_count[group];
       end
