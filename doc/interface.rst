@@ -38,8 +38,8 @@ Every stream follows these rules at every level.
   marks them and its header fields computed from the metadata. Such packets
   are outside what the testbench checks, and may also drop or merge with the
   next one.
-* Each hop between registers is one valid/ready loop. The receiver is a
-  2-entry skid register whose ready is a register output. The sender uses that
+* Each hop between registers is one valid/ready loop. The receiver holds up
+  to two beats, and its ready is a register output. The sender uses that
   ready in the same cycle.
 
 Ports of ``capstan_encap``
@@ -67,8 +67,35 @@ port              dir    width        edge   use
 ================  =====  ===========  =====  =========================================
 
 ``SCAN_CHAINS`` is the sum of the chains of the top, the table and the four
-lanes (``encap_pkg``). Scan outputs are low in the RTL and carry the chains
-after scan insertion.
+lanes (``encap_pkg``), 438 in all. Scan outputs are low in the RTL and carry
+the chains after scan insertion.
+
+No port input but ``scan_en`` reaches a clock gate, and every output is
+driven from registers through at most a gate or a two-way select. The
+registers at each pin of a lane:
+
+=======================  =================================================
+pins                     registers of the top
+=======================  =================================================
+``ing_data``,            the ingress skid's output and spare registers (on
+``ing_meta``             lane 0, bytes 12 and 13 also through the
+                         configuration compare)
+``ing_keep``,            the ingress skid, and the ingress counter's pin
+``ing_last``             registers, which take the pins as they are
+``ing_valid``            the skid's valid flags and the counter's transfer
+                         register
+``ing_ready``            the skid's spare flag, gated by the registered
+                         port enable of reset and, on lane 0, the decoder's
+                         registered hold
+``egr_ready``            the egress skid's valid flags and read selects, and
+                         the egress counter's transfer register
+``egr_valid``            the egress skid's valid flag
+``egr_data``,            two entry registers written in turn, read through
+``egr_keep``,            a mux on the registered read select (eight copies,
+``egr_last``             one for each 73-bit slice). ``egr_keep`` and
+                         ``egr_last`` also feed the egress counter's pin
+                         registers.
+=======================  =================================================
 
 Metadata
 --------
@@ -258,30 +285,39 @@ while a write waits. A write takes effect before its reply is sent.
 Counters
 --------
 
-Counters are 48 bits, start at zero after reset and wrap. A read returns the
-value before any event counted in the same cycle as the read, and reading
-changes nothing.
+Counters are 48 bits, start at zero after reset and wrap. Reading changes
+nothing.
 
-=======  ===================================  ==============================
-counter  counts                               lanes
-=======  ===================================  ==============================
-0        packets accepted at ingress          every
-1        bytes accepted at ingress (keep)     every
-2        packets sent at egress               every
-3        bytes sent at egress (keep)          every
-4        dropped packets                      every
-5        lookups with a corrected action      every
-6        lookups with an uncorrectable action every
-7        configuration packets                0 only
-8        replies with a non-zero status       0 only
-9        bit 0: every lookup that the lane    every
+=======  ======================================  ========
+counter  counts                                  lanes
+=======  ======================================  ========
+0        packets accepted at ingress             every
+1        bytes accepted at ingress (keep)        every
+2        packets sent at egress                  every
+3        bytes sent at egress (keep)             every
+4        dropped packets                         every
+5        lookups with a corrected action         every
+6        lookups with an uncorrectable action    every
+7        configuration packets                   0 only
+8        replies with a non-zero status          0 only
+9        bit 0: every lookup that the lane       every
          issued before the last table write
          has read its template or dropped
-=======  ===================================  ==============================
+=======  ======================================  ========
 
 Configuration packets count in lane 0's counters 0 and 1, and replies in its
 counters 2 and 3. Any other counter address gets status 4. Counter 9 is a
 status, not a count, and is 1 after reset.
+
+Counters 0 to 3 count transfers at the top's pins. Each pin goes into a
+register as it is, the keep bits are gated by the registered transfer a
+stage later, and the byte sum takes three stages in all. The counter bank
+registers the sum once more, so a transfer is counted at the fourth edge
+after the edge that makes it. All four counters of every lane have this
+latency. A read includes every transfer up to the edge that accepts the
+request's first beat, so a one-beat request counts itself in lane 0's
+counters 0 and 1, and it may include later ones. Its own reply is not
+counted in the value it returns.
 
 Table words and SEC-DED
 -----------------------
@@ -346,7 +382,11 @@ in addition.
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition.
+Every partition port is registered inside the partition. The lane's
+``egr_data``, ``egr_keep`` and ``egr_last`` leave through a two-way select of
+its two egress entries on a registered read pointer, and the entries are
+written only while empty, so ``egr_ready`` moves only the pointer and the
+count.
 
 ``encap_lane``
 
@@ -415,8 +455,9 @@ Template write
 
 A template write on the lane's ``cfg_wr_*`` bus writes one of the six SRAMs
 two cycles after ``cfg_wr_valid``. The lane takes ``cfg_wr_addr`` and
-``cfg_wr_data`` in the cycle after ``cfg_wr_valid``, so the top holds them
-until the next write. The write has priority over a template read, which
-waits one cycle. Since the
-decoder spaces writes 8 cycles apart, a packet meets at most one such wait and
-one empty lookup slot on its way through a lane.
+``cfg_wr_data`` in the cycle after ``cfg_wr_valid``. The top changes them only
+at the edge that raises ``cfg_wr_valid`` and holds them until the next write,
+from a register of each lane's own beside that lane. The write has priority
+over a template read, which waits one cycle. Since the decoder spaces writes
+8 cycles apart, a packet meets at most one such wait and one empty lookup
+slot on its way through a lane.
