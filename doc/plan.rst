@@ -66,9 +66,12 @@ cycle    header path                                      body path
 =======  ===============================================  =======================
 
 * Every valid/ready hop, inside a partition and between levels, is one
-  register loop. The receiver is a 2-entry skid whose ready is a register
-  output, and the sender uses that ready directly. The top's retiming skids
-  are built the same way.
+  register loop. The receiver holds two entries and its ready is a register
+  output, and the sender uses that ready directly. The top's ingress skids
+  are built the same way. The lane's egress and the top's egress skids write
+  their two entries in turn and send the older one through a select on a
+  registered pointer, so that ``egr_ready`` reaches no clock gate (Timing
+  budgets, Top ports).
 * The flow hash needs inner bytes that may arrive several cycles after the
   first beat, because ``ing_valid`` may have gaps and a pop of 64 bytes or
   more needs the second and third beats. The hash therefore waits in a
@@ -165,8 +168,10 @@ is 512 data bits, 64 keep bits and ``last``. With back-to-back one-beat
 packets at one beat per cycle, every beat spends L cycles between the port
 registers, of which 5 are outside the FIFO (ingress register, two aligner
 stages, two merge stages). The FIFO must therefore hold L - 5 beats, plus
-spare. That is 9 entries at the planned L = 14, 11 with the table fallback
-(L = 16) and 14 at the limit (L = 19).
+spare, which is 9 beats at the planned L = 14. The RTL sizes it from the
+stage at which the header is complete, ``LANE_BODY_DEPTH`` =
+``LANE_HEADER_STAGE`` - ``LANE_BODY_STAGE`` + 1, which gives 11 entries at
+L = 14 (two spare) and 13 with the table fallback (L = 16).
 
 Floorplan
 ---------
@@ -231,7 +236,9 @@ and M6 (0.064 um), which give 36.5 horizontal tracks per micron of height.
   north strip, and ``rst_n``, ``scan_en`` and the scan wires to both strips,
   because lane 0 would otherwise own the west edge between the strips. The
   worst cross-section carries about 370 scan wires against 770 vertical tracks
-  on M3, M5 and M7.
+  on M3, M5 and M7. A soft placement blockage covers the column, because the
+  placer otherwise put about 6,700 cells there and global routing failed with
+  1,350 nets across 1,314 tracks (top-23 and top-24).
 * Channels, 8 um first guess and at most 12 um. They carry the clock drops on
   M7 and the crossing from lane 3 to the table.
 
@@ -278,7 +285,8 @@ die                      539.46                449.55
 The die is 1.2:1 (539.46 / 449.55) and 242,513 um\ :sup:`2`. Lanes stand at
 x = 12.10 + 101.95i, y = 27.84, all in R0, and the table at (422.50, 4.80),
 below the keep-out. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+report, a review or a failing test, written in its commit. The changes made
+since are listed in Changes since the outline was frozen.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -312,21 +320,29 @@ column, runs east in the north strip and drops on M7 in the west column and
 the channels, so that each tap meets its partition at mid-height. The lanes'
 taps are symmetric about a branch point above lane 1. The table's tap is off
 that point (a straight route of about 810 um from the pin against about
-690 um for a lane), and its extra length is made up with stronger repeaters,
-so that its delay matches the lanes'. Each partition builds its own tree from
-its pin to a common insertion target, and the top's own registers hang on
-branches balanced to the partitions' registers.
+690 um for a lane). Its branch takes the lanes' INVx13 repeaters and one
+inverter more where a lane has its tap buffer. Its tap came 6 ps before the
+earliest lane's (328.4 ps against 334.3 to 343.0 ps in top-51). Each
+partition builds its own tree from its pin to a common insertion target, and
+the top's own registers hang on branches balanced to the partitions'
+registers.
 
-=======================================  =====================
-quantity at SS                           limit
-=======================================  =====================
-insertion, pin to register               650 ps
-pin to taps (our split)                  340 ps
-tap to register (our split)              310 ps
-skew, overall                            120 ps
-skew, within a partition                 60 ps
-spread of the five tap arrivals          15 ps
-=======================================  =====================
+=======================================  ===========  ===========  ===========
+quantity at SS                           limit        top-52       top-80
+=======================================  ===========  ===========  ===========
+insertion, pin to register               650 ps       651.4 ps     666.2 ps
+pin to taps (our split)                  340 ps       337.7 ps     339.9 ps
+tap or root to register (our split)      310 ps       321.0 ps     373.5 ps
+skew, overall                            120 ps       45.8 ps      66.3 ps
+skew, within a partition or the top      60 ps        34.9 ps      53.8 ps
+spread of the five tap arrivals          15 ps        8.0 ps       15.9 ps
+=======================================  ===========  ===========  ===========
+
+The figures are the clock report on each run's final layout. top-52 is the
+clock of commit 7815121 and top-80 main's layout at commit 212a0dd. In both
+runs insertion and the depth below a tap or root are over their limits, and
+in top-80 the tap spread as well. The 321.0 ps of top-52 is the table's own
+tree below its tap.
 
 * Each partition's tree is built of LVT buffers (the table's of RVT, which
   gave it the shorter minimum period) and brought to a mean insertion of
@@ -336,10 +352,14 @@ spread of the five tap arrivals          15 ps
   register share is 280 + 30 = 310 ps, and the trunk has the 340 ps that the
   650 ps total leaves. The first split (320 and 300 ps) added up to 620 ps
   and left the partitions 20 ps of spread.
-* The trunk needs wide, double-spaced wires on M6 and M7 and strong repeaters
-  no more than about 150 um apart. Its last tap came at 342 ps in run top-31
-  and at 347 to 348 ps in top-40 and top-41, where the routed east half of
-  the H came up to 10 ps slower, so the trunk, not the split, is over.
+* The trunk runs on M6 and M7 in wires 0.16 um wide at twice the least
+  spacing, with INVx13 repeaters at most 150 um apart. A trunk of 0.288 um
+  came 60 to 75 ps slower on the same repeaters (top-25 and top-26). The nets
+  driven from the west column (the climb, lane 0's drop and its risers) keep
+  four times the least spacing, because the column's signals coupled
+  10.4 fF onto lane 0's drop against 7.4 fF onto lane 1's, and lane 0's tap
+  came 8 ps after the others (top-51). The taps then came at 329.7 to
+  337.7 ps (top-52).
 * Extracted, the lanes' registers stand 268 ps and the table's 242 ps below
   their pins on average (top-41), 24 and 31 ps less than their own tree steps
   estimate. The midpoint between the shortest and the longest clock tree
@@ -353,35 +373,71 @@ spread of the five tap arrivals          15 ps
   and their views. In top-41 the top's port registers stand 17 ps before to
   22 ps after the mean of all registers at SS, and 15 ps before to 13 ps
   after it at FF.
+* The tree step sizes those chains on estimated wires, which left the units
+  from 30 ps before to 30 ps after the partitions' mean on the routed wires
+  of top-51. The routed repair therefore trims the chains first, on
+  extracted wires, until each unit is within half a buffer (26.3 ps) of the
+  mean at SS. Skew among the top's registers went from 66.2 to 34.9 ps
+  (top-52).
 * SRAM clock pins are taken off the macro tree and hung on the register tree.
-* About 150 ps of the climb is common to every path, so about 470 ps of each
-  clock path lies beyond the first branch. With 5% early and late derates a
-  hold path between partitions loses about 2 x 0.05 x 470 = 47 ps at SS, and
-  less at FF in proportion to its shorter tree. Each partition therefore keeps
-  hold margin at its port registers, about 70 ps with the 15 ps tap spread
-  and the 8 ps uncertainty. A lane has about 900 functional input port bits,
-  so this margin is the largest use of hold buffers. Their share: to be
-  measured.
+* A hold path between partitions takes the derates on the clock paths that
+  only the top sees. Each partition's inputs therefore keep 40 ps of hold in
+  hand (a minimum input delay of -40 ps), which is 5% of the 170 ps of trunk
+  that each side has beyond the common climb (17 ps), the 15 ps tap spread
+  and the 5 ps by which flat timing reads hold worse than a partition alone.
+  The plan first estimated about 70 ps, with the derates on the whole 470 ps
+  of each clock path beyond the first branch. The bus inputs keep none
+  (Timing budgets). With 40 ps every cross-partition hold group of top-51
+  passes at SS and FF, the least by 11.2 ps at FF from lane 2 to the top
+  (Clock arrival and cross-partition hold).
+* Counted by the target check, which takes every hold cell, hold cells are
+  4.16% of the lane's cell area (lane-29), 6.18% of the table's (table-25)
+  and 14.04% of the top's (top-80), against under 7%. Most of the top's
+  stand on its own inputs (Timing budgets, Top ports).
 
 Power
 -----
 
 Partitions have a grid on M1 and M2 (rails), M5 and M6, and their supply pins
-are their M6 straps. The top puts its grid on M8 and M9 and joins the
-partitions' M6 pins by via stacks through M7. Its feed points model the chip's
-grid above M9.
+are their M6 straps, 0.288 um wide at 5.4 um a net. The top has rails and
+thin M5 straps in its own rows, M8 straps 1.6 um wide at 10.8 um a net and
+M9 straps 0.8 um wide at 5.4 um a net over the whole die, and joins the
+partitions' M6 pins to M9 by via stacks through M7 and M8. Every M9 strap is
+a pin, and one that reaches into the keep-out is a pin up to its south edge.
+The pins model the chip's grid above M9.
+
+* The M9 pitch puts every point of a partition's M6 pin within 2.7 um of a
+  stack of its net. At 10.8 um, and with the straps that reached into the
+  keep-out fed only through M8 north of the table, the table's current ran
+  up to 8.3 um along its pins and the top read 6.10% on VDD (top-51).
+* A stack keeps its M6 and M7 pads under the kit's 0.64 um width limit:
+  six rows of cuts from M5 to M8, and five columns of square V6 cuts onto a
+  partition, whose wide cuts had stood 34 nm apart against 45 nm.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add: 1.0% (7 mV at the typical 0.7 V) inside each partition and
 2.0% (14 mV) in the top.
 
-SRAM power is taken as 6 mW each: 36 mW per lane, 96 mW in the table and 240
-mW in all. The rest of each level's power comes from the workload's activity.
-The top's analysis is loaded with each partition's power (workload activity
-plus 6 mW per SRAM) at that partition's supply pins, and it fails when any
-partition has no figure. That loading is not built yet. Power of each level,
-the drops and the feed pitch that chip integration must provide: to be
-measured.
+SRAM power is taken as 6 mW each in the flow's own drop estimate: 36 mW per
+lane, 96 mW in the table and 240 mW in all. The rest of each level's power
+comes from the workload's activity. Sign-off's power analysis gave the SRAMs
+59.1 mW of a lane and 156.8 mW of the table (lane-13 and table-14), so the
+flow's estimate is the lower one. The top's sign-off drop is loaded with each
+partition's power from that partition's own run at its supply pins (95.8 mW
+a lane and 159.5 mW for the table in top-51).
+
+==================  ===============  ===============
+level               drop VDD / VSS   share
+==================  ===============  ===============
+lane (lane-13)      0.33% / 0.38%    1.0%
+table (table-14)    0.91% / 0.98%    1.0%
+top (top-61)        1.21% / 1.14%    2.0%
+==================  ===============  ===============
+
+The top's figures count the partitions' currents, and its worst points are
+its own clock cells. The power of each level and the feed that chip
+integration must provide are given in Capstan-ENCAP integration notes,
+Power.
 
 Timing budgets
 --------------
@@ -412,30 +468,54 @@ of the registers that the budget counts from (flat timing of run top-31 read
 skids' data registers therefore load on registered state alone, and the top's
 egress skid writes its two entries in turn and sends the older one through a
 mux on a registered pointer, so that ``egr_ready`` moves only the pointer and
-the valid flags.
+the valid flags. The pointer is kept in eight registers, one for each 73-bit
+slice of the 578-bit entry, because a single one with 578 loads missed the
+output budget by 58.9 ps behind its buffer tree (top-36).
+
+Every input also counts its minimum delay of 0 from a reference register that
+shares no clock path with the top's port registers, so hold at FF needs 40 to
+60 ps of path on each pin. The counters therefore take ``keep``, ``last`` and
+the transfer bit straight into registers and gate the keep bits by the
+registered transfer a stage later. With the transfer ahead of the register,
+its 64 AND gates and the hold cells behind them missed setup by 208.0 ps in
+flat timing of top-62, and top-80 reads -26.4 ps. The top's inputs still
+miss setup at SS and take most of its hold cells (Hold padding on the top's
+inputs).
+
+In ``func`` the scan inputs and outputs are false paths, because the tester
+drives and reads them only while the chains shift, and every partition scan
+input reaches only the scan inputs of its flops. In the flow's own mode
+``scan_en`` has six periods for setup, since sign-off holds it constant in
+both modes.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
 Partition ports are budgeted from the mean clock arrival at the partition's
 port registers, at each corner. Most ports keep 50% of the period (370 ps)
-inside the partition in ``func`` and 50% of 5 ns in ``shift``. The buses that
-run between lanes and table, and the write buses from the top, keep less,
-because the top's wire takes most of the cycle.
+inside the partition. The buses that run between lanes and table, and the
+write buses from the top, keep less, because the top's wire takes most of the
+cycle. The table gives the budgets as the partitions' constraints set them.
+In ``shift`` each port keeps the same share of 5 ns. A minimum input delay
+below 0 keeps that much hold in hand, and a minimum output delay below 0
+promises that much hold.
 
-====================================  ============  =============  ===========
-ports                                 inside        minimum delay  hold margin
-====================================  ============  =============  ===========
-lane response inputs ``tbl_rsp_*``    259 ps        0              none
-write inputs (lane ``cfg_*``,         259 ps        0              none
-table ``cfg_wr_*``)
-table request inputs ``req_*``        259 ps        0              none
-table response outputs ``rsp_*``      259 ps        holds 35 ps    --
-lane bus outputs (``tbl_req_*``,      185 ps        0              --
-``tbl_drained``, ``evt_drop``)
-other inputs                          370 ps        0              40 ps
-other outputs                         370 ps        0              --
-====================================  ============  =============  ===========
+===========================================  ======  =========  ===========
+ports                                        inside  minimum    flow, once
+                                                     delay      the tree
+                                                                stands
+===========================================  ======  =========  ===========
+lane response inputs ``tbl_rsp_*``           259 ps  0          -6 ps
+lane write inputs ``cfg_*``                  259 ps  0          -6 ps
+table request inputs ``req_*``               259 ps  0          0
+table write inputs ``cfg_wr_*``              259 ps  0          0
+table response outputs ``rsp_*``             259 ps  -35 ps     -35 ps
+lane bus outputs ``tbl_req_*``               185 ps  0          0
+lane ``tbl_drained``, ``evt_drop``           185 ps  0          0
+other lane inputs                            370 ps  -40 ps     -46 ps
+other table inputs                           370 ps  -40 ps     -40 ps
+other outputs                                370 ps  0          0
+===========================================  ======  =========  ===========
 
 The shares come from flat timing of the same buses. Flat timing of the routed
 top (run top-31, with lane-13 and table-14) splits each worst bus path at SS
@@ -482,6 +562,14 @@ in flat timing until the top's wire is faster or the retiming registers of
 Table round trip are added. The shares move no time between the levels'
 totals, and flat timing judges each bus as a whole.
 
+The top's wire was made faster, and the retiming registers were not added
+(``TABLE_RTT`` is 5). Repair in the top may not use BUFx2 or BUFx3, which
+took the table's response to lane 0 from -115.0 to -32.1 ps in the top's own
+timing (top-31). Each lane's write bus leaves from a register of its own
+beside the lane, because the shared register stood beside lane 3 and missed
+by 167.3 ps into lane 0 (top-43). Flat timing of top-80 reads -17.8 ps from
+the table to a lane and -5.9 ps from the top to a lane.
+
 The hold budget of a bus is not split between its ends. The table's response
 outputs hold 35 ps past its mean arrival (an output minimum delay of
 -35 ps), which they met without any hold cell in table-10. A lane may not
@@ -509,7 +597,8 @@ clock               insertion 650 ps, skew 120 ps (60 ps in a  flat timing (our 
                     partition), taps within 15 ps
 hold buffers        under 7% of cell area at each level        our cell-mix script
 static IR drop      3% per rail, 6 mW per SRAM                 sign-off IR at each level,
-                                                               the top's run (not built)
+                                                               the top's with every
+                                                               partition's power
 table round trip    at most 7 cycles                           lane assertion, every run
 lane latency        at most 19 cycles (22 at the pins)         lane assertion, testbench
 throughput          at least 304.88 Mpps a lane                workload run
@@ -525,13 +614,18 @@ Chains hold at most 300 flops and never leave their level. The chain count of
 each level is fixed at the first synthesis, because the scan ports join the
 die's west edge, which is frozen with the outline. It is set for the largest
 design that the latency headroom allows, about 1.45 times the first flop count
-(Design review, R13). A lane with 15,700 flops needs 53 chains today and
-about 22,400 flops with every spare stage and FIFO beat in use, so it gets
-ceil(1.45 x 15,700 / 300) = 76 chains. The package now holds 76 chains per
-lane, 8 for the table and 58 for the top, 370 in all (``SCAN_CHAINS``), from
-flop estimates. The first synthesis' flop counts replace them before the
-outline is frozen (to be measured). The 740 scan pins take about 140 um of the
-west edge at four M4 tracks a pin.
+(Design review, R13). The first synthesis counted 19,095 flops in a lane,
+where the plan had estimated 15,700, 1,205 in the table and 12,395 in the
+top. A lane therefore has ceil(1.45 x 19,095 / 300) = 93 chains, the table 6
+and the top 60, 438 in all (``SCAN_CHAINS``), and the west edge has 876 scan
+pins (First synthesis of the table and the lane).
+
+The lane's chains follow its clock gates, each gate's flops nearest first,
+because a shift step from one gated branch to another missed hold about one
+time in three. Such steps fell from 12,299 to 226 and the lane's hold cells
+from 8.04% to 3.73% of its cell area (close-1, Lane closure at the routed
+stage). The table's and the top's chains take their flops in strips of equal
+count, west to east.
 
 Verification
 ------------
@@ -563,5 +657,159 @@ pins. Partitions are tested where they stand, by the top's bench.
 * Our own scripts for the targets that sign-off does not measure: utilization,
   channels, SLVT and hold-buffer shares, pin sides, keep-out, macro
   orientation, chains and routing layers.
-* The top's IR run, loaded with every partition's power at its supply pins
-  and failing without a figure for any of them (not built yet).
+* The top's sign-off drop, loaded with every partition's power from its own
+  run at its supply pins.
+
+Changes since the outline was frozen
+------------------------------------
+
+The RTL and the outline were frozen at commit a15bd03. The changes below came
+after it, each for a reason that a run showed, and each is named by its
+commit and the record that shows it. The die, the partitions' outlines and
+places, their pins and the lane's pipeline are unchanged, and the table's
+retiming fallback was not taken.
+
+RTL
+~~~
+
+* 660476c. The skids' data registers load on registered state alone, and the
+  top's egress skid writes two entries in turn and reads the older through a
+  mux on a registered select. Flat timing of top-31 read -59.2 ps from
+  ``egr_ready`` and ``ing_valid`` into the skids' clock-gate enables (Top
+  ports and buses, Design review T1).
+* 61b4a8a. The egress skid keeps its read select in eight registers, one for
+  each 73-bit slice. One select with 578 loads missed the output budget by
+  58.9 ps in top-36 (Top ports and buses).
+* 40de132. Each lane's template write bus has its own second-stage register,
+  loaded in the same cycle as before. The shared register stood beside lane 3
+  and missed by 167.3 ps into lane 0 in top-43 (Top ports and buses).
+* 4c78d70 and 9b3ee8e. Each entry of the egress skid, and each lane's write
+  registers, stand in their own generate block, with no change of function.
+  The rtl check of sign-off runs top-51 and top-54 read the arrays written
+  from gated clocks as memories and stopped (Whole sign-off run of the top,
+  The third whole run).
+* 212a0dd. The counters take each pin straight into a register and gate the
+  keep bits by the registered transfer a stage later, with the same three
+  stages. The transfer's 64 AND gates and the hold cells behind them missed
+  setup by 208.0 ps in flat timing of top-62, and top-80 reads -26.4 ps (Pin
+  registers of the top's counters).
+
+Floorplan and regions
+~~~~~~~~~~~~~~~~~~~~~
+
+* 6a7c18c. The lane's bus port registers stand in regions beside their pins.
+  In lane-10 some stood 87 um from their pins and missed setup by 30.0 ps at
+  sign-off (Partition timing at the bus ports).
+* 6b0a339 and 85b4f13. The table's response registers stand in a region at
+  each lane's pins, in the channel west of that lane's replica, with a 3 um
+  strip left at the west edge for the ports' buffers and hold cells. The
+  placer had left them up to 120 um above their pins, and the lookup inputs'
+  buffers then stood 30 um east of theirs (Table closure at the routed stage,
+  Partition bus ports at sign-off).
+* 7cea413. A soft blockage covers the west column. About 6,700 cells went
+  there with the partitions' new views, and global routing failed (Clock
+  insertion of the partitions and trials of the top's tree).
+* 1675776. The reply stage stands in a region at lane 0's south-west corner.
+  Spread along the west column, its gate's tree took insertion to 758.2 ps in
+  top-44, against 661.6 ps in top-51 (same record, Reply stage region).
+
+Clock tree and trunk
+~~~~~~~~~~~~~~~~~~~~
+
+* f73ac08. The H-tree takes INVx13 repeaters, the strongest inverters, on
+  every branch, and the table's branch has one inverter more where a lane has
+  its tap buffer, in place of the stronger repeaters that the plan gave it.
+  Its tap comes 4 to 13 ps after the lanes' on estimated wires, and came
+  6 ps before them routed in top-51 (Top from placement to GDS).
+* f709bd2 and 14f2450. The lane's tree is built of LVT buffers and the
+  table's of RVT, and both come to a mean insertion of 280 ps at SS. The
+  lane's RVT tree took 365 ps and the table's stood about 100 ps ahead of the
+  lanes', and LVT cost the table 8 ps of setup and a view of 765 ps (Clock
+  insertion of the partitions and trials of the top's tree).
+* 5344608. The table's tree is bounded at 20 ps of skew, which brought its
+  view's minimum period from 771.1 to 727.2 ps (Table closure at the routed
+  stage).
+* 6aeb360. The lane's tree aims at 40 ps of slew. At 55 ps its bus port
+  registers hung on gates fed over about 90 um of bare wire (Lane closure at
+  the routed stage).
+* 2d2cf88. Risers from each lane's drop end in roots in both strips, the
+  top's clock gates hang on roots of their own, and the drops keep clear of
+  the supply stacks. The top's registers had stood from 468 to 740 ps in
+  top-28 (Clock insertion of the partitions and trials of the top's tree).
+* 56b7d1b and 77d2d17. Delay chains bring each root and gate of the top to
+  the partitions' mean arrival, and the split is re-derived as 340 and
+  310 ps. Skew among the top's registers went from 209.2 ps in top-31 to
+  55.5 ps in top-42 (same record, Delay chains to the partitions' mean).
+* 537fe17. The routed repair trims those chains on extracted wires. The
+  units stood up to 30 ps either side of the mean in top-51 (Top clock units
+  on routed wires).
+* 7815121. The trunk nets driven from the west column keep four times the
+  least spacing. The column's coupling put lane 0's tap 8 ps after the others,
+  and the tap spread went from 14.6 to 8.0 ps in top-52 (same record).
+
+Power grid
+~~~~~~~~~~
+
+* ff614b0. The top's stacks keep six rows of cuts from M5 to M8 and five
+  columns of square V6 cuts onto a partition. The sign-off drc of top-28
+  found M6 and M7 pads over the width limit and V6 cuts too close at the
+  stacks (DRC at the top's supply stacks).
+* 16b728c and 4523da6. M9 straps that reach into the keep-out are pins up to
+  its south edge, and M9 is 0.8 um wide at 5.4 um a net. The sign-off drop of
+  top-51 read 6.10% on VDD at the table, and top-61 reads 1.21% (Supply drop
+  of the top with the partitions' currents).
+* The sign-off drop of the top is loaded with each partition's power from
+  that partition's own run, first in top-51, where the plan gave this loading
+  as not built (same record).
+
+Constraints and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* 6a7c18c and ffc59f5. The table's response outputs promise 35 ps of hold,
+  and every partition input keeps a minimum delay of 0. A credit of 25 ps at
+  the partitions' bus inputs failed the sign-off constraint check in CI run
+  ci-3, since the limit holds every minimum input delay at 0 or below
+  (Partition timing at the bus ports).
+* 2bdd360 and d70aa1c. Bus inputs and the table's response outputs keep 35%
+  of the period, and the lane's request and event outputs 25%. At 25% and
+  30% the bus ports missed sign-off slack (Partition bus ports at sign-off,
+  and Timing budgets above).
+* a21e554. The lane's flow gives every input 6 ps more hold once the tree
+  stands. Sign-off's reference register at each corner read hold up to
+  4.7 ps worse, and lane-26 missed by 4.8 ps (same record).
+* 89d6267. The table's hold repair before routing uses no HB3 or HB4 cells
+  and a margin of -10 ps. The estimated wires read hold 10 ps worse, and the
+  lookup inputs went from -21.4 to -0.9 ps at sign-off (same record).
+* 728e653. Repair in the top may not use BUFx2 or BUFx3. Strings of BUFx2
+  took about 540 ps from the table to lane 0 (Clock insertion of the
+  partitions and trials of the top's tree, Buffers of the top's buses).
+
+Flow
+~~~~
+
+* 696c6a2. The lane's scan chains follow its clock gates. A shift step
+  between two gated branches missed hold about one time in three (Scan, and
+  Lane closure at the routed stage).
+* 8a9c4ae and 844e0c2. The final report and the routed repair read the
+  constraints after the routed wires are extracted. Read earlier, the
+  reference register stood up to 10 ps off the routed mean (Table closure at
+  the routed stage, Lane ingress inputs: hold cells that setup paid for).
+* 2b2b624 and 50f7190. The routed repair of the lane (2 ps margin) and of the
+  top (5 ps) pads no end that already meets its margin. In lane-28 it padded
+  417 ends that held 5 to 25 ps, and ten inputs missed setup by up to 2.0 ps
+  (Lane ingress inputs: hold cells that setup paid for).
+
+Figures put right
+~~~~~~~~~~~~~~~~~
+
+These parts of the plan disagreed with the files already at the freeze, and
+were brought to them:
+
+* Scan. The chains are 93 a lane, 6 for the table and 60 for the top (438),
+  from the first synthesis, where the plan still gave its estimates (76, 8
+  and 58).
+* Body FIFO depth. The RTL has 11 entries at L = 14, where the plan gave 9.
+* Clock. The partitions' inputs keep 40 ps of hold in hand, as their
+  constraints set, where the plan gave about 70 ps.
+* Partition ports. The table now gives the minimum delays as set, with the
+  flow's own margins once the tree stands.
