@@ -12,7 +12,8 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-31, with the partitions of lane-13 and table-14.
+run top-84, with the partitions of lane-30 and table-27, all built by one
+``make signoff`` from a clean checkout of commit 26ed355.
 
 Streams
 -------
@@ -41,22 +42,22 @@ must drive ``clk`` at least that strongly and close to the pin.
 An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops. Arrivals from the pin,
-run top-31:
+run top-84:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 335.1 to  258.5 to  213.7 to
-                                         341.7     264.9     220.5
-registers, latest (insertion)            648.2     498.2     413.2
-top's registers, mean of early and late  537.9     410.8     337.6
-partitions' registers, mean              548.2 to  418.0 to  343.0 to
-                                         578.7     441.2     362.7
+taps, earliest to latest                 324.0 to  251.8 to  210.3 to
+                                         339.9     260.6     214.6
+registers, latest (insertion)            666.2     505.4     413.0
+top's registers, mean of early and late  581.6     442.7     362.8
+partitions' registers, mean              580.3 to  437.5 to  353.5 to
+                                         586.5     445.8     365.6
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS. The top's own registers still spread
-over 209.2 ps at SS against the 60 ps that a level may take, which is open
-work on the top's tree and does not change what the chip must provide.
+The insertion limit is 650 ps at SS, and top-84 is 16.2 ps over it at the
+top's registers on the roots of lane 1. That is open work on the top's tree
+and does not change what the chip must provide.
 
 What the neighbours must meet:
 
@@ -151,14 +152,14 @@ Scan
 ----
 
 ``scan_in`` and ``scan_out`` carry 438 chains, each of which starts and ends
-in one level. The chains were traced on the final layouts of top-31, lane-13
-and table-14 (``build/LEVEL/scan_chains.json``, which also lists every
+in one level. The chains were traced on the final layouts of top-84, lane-30
+and table-27 (``build/LEVEL/scan_chains.json``, which also lists every
 chain's flops in order).
 
 ======================  ==========  ======  ============  ================
 pins                    level       chains  flops each    inverting chains
 ======================  ==========  ======  ============  ================
-``[0]`` to ``[59]``     top         60      232 to 233    11
+``[0]`` to ``[59]``     top         60      239 to 240    8
 ``[60]`` to ``[65]``    table       6       201           6
 ``[66]`` to ``[158]``   lane 0      93      205 to 206    55
 ``[159]`` to ``[251]``  lane 1      93      205 to 206    55
@@ -265,23 +266,22 @@ Reference arrival
 ~~~~~~~~~~~~~~~~~
 
 The sign-off command counts port delays from the register nearest the mean
-clock arrival of the top's own registers (13,931 in top-31; partitions are
-left out as macros), at each corner. The hand-off SDC states that arrival as
-a number, so that the file stands without the layout. The packet buffer's and
-the MAC's registers that face the block must be clocked at this arrival,
-within the window below.
+clock arrival of the top's own registers (partitions are left out as macros),
+at each corner. The hand-off SDC states that arrival as a number, so that the
+file stands without the layout. The packet buffer's and the MAC's registers
+that face the block must be clocked at this arrival, within the window below.
 
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-1 (top-31):
+hand-off constraints of ``func``. Figures of handoff-2 (top-84):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      537.9 ps                        20.3 ps       21.9 ps
-TT      410.8 ps                        50.0 ps       41.6 ps
-FF      337.6 ps                        27.2 ps       19.6 ps
+SS      581.5 ps                        23.1 ps       1.0 ps
+TT      442.7 ps                        42.7 ps       44.3 ps
+FF      362.8 ps                        23.1 ps       20.1 ps
 ======  ==============================  ============  =============
 
 The window holds for the block's side of each port only. The neighbours' own
@@ -303,19 +303,20 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 771.5 ps at SS, over the 740 ps clock, because top-31
-  still misses setup between the table and the lanes by 31.5 ps.
+* The minimum period is 764.5 ps at SS, over the 740 ps clock, because
+  top-84 still misses setup in flat timing by 26.4 ps (the decoder to the
+  reply stage and the north inputs). It is 546.4 ps at TT and 475.1 ps at FF.
 
 Checks
 ~~~~~~
 
 ==============================  =============================================  =========================
-check                           what is compared                               top-31 (handoff-1)
+check                           what is compared                               top-84 (handoff-2)
 ==============================  =============================================  =========================
 ``handoff-gds-check``           one top cell over the die, four lanes and the  pass
                                 table drawn, no empty cell but the SRAM
 ``handoff-lef-check``           outline against the DEF's die; every pin's     pass: 5,767 signal pins,
-                                shapes, direction and use against the DEF;     621 supply straps
+                                shapes, direction and use against the DEF;     602 supply straps
                                 signal pins on the edge and on M2 to M7;
                                 supply pins holding the DEF's pin shapes;
                                 each M8 and M9 strap a pin or an obstruction;
@@ -324,8 +325,8 @@ check                           what is compared                               t
 ``handoff-ports-check``         each netlist's ports against its RTL module    pass at all three levels
                                 as synthesis elaborates it, and its count of
                                 partitions or SRAMs
-``handoff-timing-check``        setup and hold slack of every port, model      pass: 4.3 ps at worst
-                                against flat timing, and the minimum period,   (``rst_n`` at TT), equal
+``handoff-timing-check``        setup and hold slack of every port, model      pass: every port within
+                                against flat timing, and the minimum period,   5 ps at every corner, equal
                                 at SS, TT and FF, within 5 ps                  periods
 ==============================  =============================================  =========================
 

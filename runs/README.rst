@@ -171,6 +171,9 @@ top-61      top           final       -74.9   -22550  -0.3     --        0    --
 top-62      top           final       -212.6  -67932  -2.5     --        0    10,102  71,555
 top-80      top           final       -24.4   -12454  -9.4     --        0    10,054  71,263
 top-81      top           final       -46.4   -23138  -0.5     --        0    10,316  73,692
+top-82      top           final       -51.9   --      -52.4    --        0    --      --
+top-83      top           final       -23.9   -10917  -10.8    --        0    --      --
+top-85      top           cts         --      --      --       --        --   --      --
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -229,8 +232,9 @@ Records
 * ``top_input_hold.rst``: trials on the inputs' hold padding (top-70 to
   top-78 in a build of their own, none kept).
 * ``top_pin_registers.rst``: the counters' pin registers (top-80, commit
-  212a0dd), the barred cells in every repair step (top-81, not kept), and
-  the sign-off extraction of the wide trunk wires.
+  212a0dd), the barred cells in every repair step and in the routed repair
+  (top-81 and top-83, not kept), and the sign-off extraction of the wide
+  trunk wires (top-82 at the minimum width, top-85 stopped in the tree step).
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

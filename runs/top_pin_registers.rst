@@ -64,14 +64,20 @@ partitions timed by their views) and hold -60.9 ps at FF (7,428 ends), worst
 on the scan path from ``u_cfg_decoder.request_data[81]`` to
 ``g_lane_wr[0].data[66]``.
 
-Trial not kept
---------------
+Trials not kept
+---------------
 
 Run top-81 read the top's list of barred cells (BUFx2, BUFx3) in every
 stage that repairs, global placement, placement repair and the repair after
 the tree included, besides the RTL change. The tree step improved (-20.7 ps
 against -34.0 ps) but the routed repair ended at -46.4 ps with 12.55% hold
 cells, so the change was not kept.
+
+Run top-83 barred BUFx2 and BUFx3 in the routed repair alone. The slew
+buffers along the west column became stronger and the decoder's path to the
+reply stage left the worst paths, but the flow read -23.9 ps of setup
+(TNS -10.9 ns against -12.5 ns) and -10.8 ps of hold (TNS -2.5 ns against
+-1.8 ns), within the noise of top-80, so it was not kept.
 
 Extraction of the trunk
 -----------------------
@@ -97,3 +103,26 @@ branches that carry more trunk and riser wire arrive later at FF than the
 partitions' cell-heavy trees, by up to 143 ps on the path above. We have not
 changed the trunk's width for this, since a narrower trunk is slower on
 silicon. The miss stays listed under the top's hold in ``signoff/pending``.
+
+Run top-82 took the trunk at the minimum width of 0.032 um, with the same
+spacing rule, so that both extractions agree. The flow then sees the miss
+itself, and the routed repair cannot mend it within the inputs' setup:
+
+======================  ==================  ==================
+figure                  top-80 (0.16 um)    top-82 (0.032 um)
+======================  ==================  ==================
+flow setup at SS        -24.4 ps            -51.9 ps
+flow hold               -9.4 ps             -52.4 ps
+sign-off setup at SS    -48.3 ps            -47.4 ps
+sign-off hold at FF     -60.9 ps            -57.3 ps
+taps                    324.0 to 339.9 ps   362.2 to 375.4 ps
+insertion               666.2 ps            694.9 ps
+hold cells              14.04%              14.73%
+======================  ==================  ==================
+
+With an extraction that both agree on, the top's registers on long trunk and
+riser paths still come late at FF against the partitions' mean, so the
+problem is the trunk's make-up and not the extraction alone. Run top-85 took
+the minimum width with repeaters at most 75 um apart, to make less of each
+stage's delay wire, and stopped in the tree step, because the tree script
+keeps an even count of inverters only on the branches that ask for it.
