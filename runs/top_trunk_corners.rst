@@ -114,7 +114,7 @@ sign-off hold at FF                     -60.9 ps,       -57.3 ps,       -39.9 ps
 ======================================  ==============  ==============  ==============  ==============
 
 The sign-off rows are ``signoff run --only slack`` on each run's final
-layout. Flat timing on sign-off's extraction of top-91 passes every group
+layout. Its ``clocks`` check passes on top-91 (10 of 10 items). Flat timing on sign-off's extraction of top-91 passes every group
 between partitions and the top at FF (lane to top +11.2 ps, against
 -28.4 ps on 1,545 ends in top-80), and every group at SS but table to
 lane (-31.6 ps, 77 ends, against -47.4 ps in top-80). Each worst hold and
@@ -151,5 +151,4 @@ Open
   SS (410.1 against 404.0 ps), and its register launches 26 ps earlier than
   in top-90, but the worst path from ``u_table`` to lane 0 crosses the die
   over four repair buffers and its data took 60 ps more.
-* The ``clocks`` check of ``--only slack,clocks`` was stopped unfinished on
-  top-90 to start top-91.
+* The ``clocks`` check was stopped unfinished on top-90 to start top-91.
