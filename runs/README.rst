@@ -174,6 +174,10 @@ top-81      top           final       -46.4   -23138  -0.5     --        0    10
 top-82      top           final       -51.9   --      -52.4    --        0    --      --
 top-83      top           final       -23.9   -10917  -10.8    --        0    --      --
 top-85      top           cts         --      --      --       --        --   --      --
+top-90      top           final       -49.8   --      -38.2    --        0    --      --
+top-90      top           sign-off    -48.0   -134051 -39.9    --        --   --      --
+top-91      top           final       -60.8   --      -24.6    --        0    --      --
+top-91      top           sign-off    -59.8   -197800 -24.9    --        --   --      --
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -235,6 +239,8 @@ Records
   212a0dd), the barred cells in every repair step and in the routed repair
   (top-81 and top-83, not kept), and the sign-off extraction of the wide
   trunk wires (top-82 at the minimum width, top-85 stopped in the tree step).
+* ``top_trunk_corners.rst``: the trunk's stages across corners in
+  sign-off's extraction, trials top-90 and top-91 (not kept).
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

@@ -1,6 +1,15 @@
 The trunk across corners
 ========================
 
+These runs are trials of the top's tree script that main does not carry:
+main and release 1.0 keep the trunk of top-80 (0.16 um wires, INVx13 at
+most 150 um apart). Top-91 brought sign-off's hold at FF from -60.9 to
+-24.9 ps, but setup at SS went from -48.3 to -59.8 ps on the input ports and
+the clock report missed insertion by 63.8 ps, so the change waits for a fix
+of the inputs' window and of the trunk's length. The settings and script
+changes named below (``TOP_BRANCH_STEP``, the parity rule in ``branch``)
+exist only in that trial.
+
 The top's clock trunk runs from ``clk`` up the west column and east along
 the north strip to a centre above lane 1. From there the west and east
 points feed two lanes each, a branch of its own feeds the table, and each
