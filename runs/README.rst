@@ -14,7 +14,8 @@ the synthesis itself. From the clock tree on the clocks are propagated, and
 a route row is read after global routing with its estimates, a final row on
 the extracted database and a sign-off row from the sign-off command. Overflow
 counts the global route's edges short of tracks, DRC the router's violations
-and the kit deck's markers. Area is the standard-cell area without taps,
+and the kit deck's markers ("ok" where a whole sign-off run passed its drc
+check). Area is the standard-cell area without taps,
 cells the standard cells without taps.
 
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
@@ -161,7 +162,7 @@ top-48      top           route       --      --      --       24,695    --   --
 top-49      top           route       --      --      --       3,239     --   --      --
 top-50      top           route       -126.3  -6164   -111.6   102       --   --      --
 top-51      top           final       -40.3   -9905   -8.2     --        0    9,963   70,176
-top-51      top           whole run   -56.5   -78510  -39.6    --        pass 9,963   70,176
+top-51      top           whole run   -56.5   -78510  -39.6    --        ok   9,963   70,176
 top-52      top           final       -46.4   -9800   -2.6     --        0    --      73,106
 top-54      top           final       -47.5   -5949   -22.2    --        0    --      --
 top-55      top           final       -144.4  -46242  -3.0     --        0    10,191  70,881
@@ -175,9 +176,13 @@ top-82      top           final       -51.9   --      -52.4    --        0    --
 top-83      top           final       -23.9   -10917  -10.8    --        0    --      --
 top-85      top           cts         --      --      --       --        --   --      --
 top-90      top           final       -49.8   --      -38.2    --        0    --      --
-top-90      top           sign-off    -48.0   -134051 -39.9    --        --   --      --
+top-90      top           sign-off    -48.0   -1.3e5  -39.9    --        --   --      --
 top-91      top           final       -60.8   --      -24.6    --        0    --      --
-top-91      top           sign-off    -59.8   -197800 -24.9    --        --   --      --
+top-91      top           sign-off    -59.8   -2.0e5  -24.9    --        --   --      --
+lane-30     encap_lane    whole run   +1.4    0       +6.3     --        ok   11,551  66,480
+table-27    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-84      top           final       -24.4   -12454  -9.4     --        0    10,054  71,263
+top-84      top           whole run   -48.3   -77990  -60.9    --        ok   10,054  71,263
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -239,6 +244,10 @@ Records
   212a0dd), the barred cells in every repair step and in the routed repair
   (top-81 and top-83, not kept), and the sign-off extraction of the wide
   trunk wires (top-82 at the minimum width, top-85 stopped in the tree step).
+* ``make_signoff.rst``: signoff-1, ``make signoff`` from a clean checkout
+  of commit 26ed355 (lane-30, table-27 and top-84, equal to lane-29,
+  table-26 and top-80), the first such run, and the release bars of the
+  partitions. Release 1.0 is taken from it.
 * ``top_trunk_corners.rst``: the trunk's stages across corners in
   sign-off's extraction, trials top-90 and top-91 (not kept).
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9

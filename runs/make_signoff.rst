@@ -1,0 +1,84 @@
+Sign-off from a clean checkout
+==============================
+
+Run signoff-1 is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of commit
+26ed355, with an empty build folder and an empty home directory. It built
+every level from synthesis to GDS (lane-30, table-27 and top-84), ran the
+sign-off command whole on each level in turn, then the project's own checks.
+It took 9,394 s (2 h 37 min): about 10 minutes for the three flows, 36
+minutes for the lane's sign-off, 15 for the table's, 90 for the top's (drc
+alone 37) and 20 for the own checks. The layouts equal those of lane-29,
+table-26 and top-80 figure for figure.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS encap_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tunnel_table: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN capstan_encap (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+At the top every check but ``slack`` passes, among them ``rtl`` (the arrays
+now in their generate blocks), ``ir``, ``drc`` on the grid of top-61,
+``clocks``, ``crossings`` and ``levels``. ``lock`` reads "there is no
+../shared/lock, so nothing was compared" in a clone that stands alone;
+``signoff lock`` in the working checkout beside the lock folder reads
+``LOCK PASS`` (3 of 3 files equal).
+
+The top's open items, from its log::
+
+    fail setup/func/SS: -0.048258 ns (at least 0), u_table/rsp_action[68] to u_lane0/tbl_rsp_action[68];
+         4613 of 32350 endpoints miss, by 77.99 ns in all
+    fail hold/func/SS: -0.007199 ns, ing_data[111] to g_ingress[0].g_config.u_skid.spare_data[641]; 4 of 32350 endpoints miss
+    fail hold/func/TT: -0.038921 ns, u_cfg_decoder.request_data[81]/QN to g_lane_wr[0].data[66]/SI; 2472 of 32350 endpoints miss
+    fail hold/func/FF: -0.060928 ns, u_cfg_decoder.request_data[81]/QN to g_lane_wr[0].data[66]/SI; 7428 of 32350 endpoints miss
+    (shift mode alike)
+    note: timed by the project's Liberty views as given, not flat: encap_lane, tunnel_table
+
+The hold misses come from the top's clock across corners in sign-off's
+extraction (``runs/top_pin_registers.rst``, Extraction of the trunk, and
+``runs/top_trunk_corners.rst``).
+
+Figures of the three levels:
+
+===================  ============  ============  ==============
+figure               encap_lane    tunnel_table  capstan_encap
+===================  ============  ============  ==============
+setup at SS          +1.4 ps       +4.6 ps       -48.3 ps
+hold, worst corner   +6.3 ps       +8.1 ps       -60.9 ps (FF)
+drop VDD / VSS       0.49 / 0.50%  0.60 / 0.62%  1.23 / 1.22%
+power (TT, bench)    95.8 mW       159.5 mW      592.1 mW
+cell area            11,551 um2    1,415 um2     10,054 um2
+===================  ============  ============  ==============
+
+The top's drop includes each partition's power at its instances, so each
+rail's drop at a partition's worst point is at most the partition's plus
+the top's: 1.72% in a lane and 1.85% in the table, against 3%.
+
+Own checks
+----------
+
+======================  =========  ============================================
+check                   result     figures
+======================  =========  ============================================
+verify                  pass       four-state run, equivalence of each level's
+                                   final netlist, scan shift of 93, 6 and 438
+                                   chains
+floorplan-check         pass       36 passed, 4 not checked
+targets                 fail       lane and table pass; top's hold cells 14.04%
+                                   (under 7%), its keep-out, SLVT, channels and
+                                   drop pass
+flat-timing             fail       setup at SS -26.4 ps (2,039 ends, table to
+                                   lane -17.8 ps, top to lane -5.9 ps), hold at
+                                   FF -9.5 ps (547 top ends); hold at SS, shift
+                                   setup and every cross-partition hold group
+                                   pass
+clock-report            fail       tap spread 15.9 ps, tap or root to register
+                                   373.5 ps, insertion 666.2 ps; pin to tap and
+                                   skew pass
+======================  =========  ============================================
+
+The floorplan check's four items not checked are the routing layers of the
+signal wires, which a placed layout does not have yet (every level), and the
+top's utilization, for which the specification gives no target.
