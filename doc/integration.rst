@@ -196,23 +196,27 @@ outside the block's share.
 
 The static drop limit is 3% per rail, shared between the levels because their
 drops add: 1.0% inside each partition and 2.0% in the top. Power and current
-per rail at TT, 0.7 V, with the workload's activity, come from the sign-off
-runs of lane-13 and table-14 and, for the top's own cells, of top-28. The
-block's total adds them up.
+per rail at TT, 0.7 V, with the workload's activity, come from the whole
+sign-off runs of signoff-1 (lane-30, table-27 and top-84). The top's run
+counts the whole block, so its own cells are its figure less the
+partitions'.
 
 ==================  ==========  ================  ===============  ===========
 level               power (mW)  current (mA)      drop VDD / VSS   share
 ==================  ==========  ================  ===============  ===========
-lane (each of 4)    90.7        129.5             0.33% / 0.38%    1.0%
-table               159.6       228.1             0.91% / 0.98%    1.0%
-top's own cells     37.5        53.6              1.11% / 0.94%    2.0%
-block               559.8       799.6             not measured     3.0%
+lane (each of 4)    95.8        136.9             0.49% / 0.50%    1.0%
+table               159.5       227.9             0.60% / 0.62%    1.0%
+top's own cells     49.3        70.4              1.23% / 1.22%    2.0%
+block               592.1       845.9             1.85% at most    3.0%
 ==================  ==========  ================  ===============  ===========
 
-* The SRAMs make 59.1 mW of a lane and 156.8 mW of the table in these runs.
-* The top's drop in the table was measured with its own cells alone. With
-  each partition's power drawn at its supply pins as well, the top's drop is
-  1.21% on VDD and 1.14% on VSS (run top-61). The block's drop is not stated.
+* The top's drop is taken with each partition's power drawn at its
+  instances, so it covers the path from the M9 pins to every partition's
+  supply pins. A rail's drop to a cell is the top's drop plus that
+  partition's own, at most 1.72% to a lane cell and 1.85% to a table cell
+  when the worst points of both levels are added.
+* The SRAMs made 59.1 mW of a lane and 156.8 mW of the table in the runs of
+  lane-13 and table-14, against the specification's estimate of 6 mW each.
 
 Keep-out
 --------

@@ -82,3 +82,27 @@ clock-report            fail       tap spread 15.9 ps, tap or root to register
 The floorplan check's four items not checked are the routing layers of the
 signal wires, which a placed layout does not have yet (every level), and the
 top's utilization, for which the specification gives no target.
+
+Release bars
+------------
+
+``signoff run --release`` ran afterwards in the same clone on the two
+partitions, one at a time (``--out`` folders of their own, so that the
+reports of signoff-1 stay):
+
+* ``tunnel_table``: ``SIGNOFF FAIL tunnel_table (not signed off): 26
+  passed; failed: mutants`` (876 s). The release draw caught 25 of 30
+  mutants over all modules against 85%. The five survivors change only
+  action bits 119 to 99 in the SEC-DED correction (``flip[117]``,
+  ``flip[101]`` and the syndrome compare in replicas 0, 1 and 3), which the
+  lanes never read, so only the table's own bench can see them, and a
+  release run counts the top's bench alone. The table's own bench catches
+  all five at the same draw (``runs/mutants_coverage.rst``). The control
+  draw caught 19 of 20; its survivor is ``reset_n`` stuck at 1 in the
+  table's write-valid register, which a write cut by a reset shows only if
+  the interface specification says what such a write does, and it does not.
+* ``encap_lane``: ``SIGNOFF PASS encap_lane: 27 passed`` (1,898 s), every
+  release bar met.
+
+The top's release run was not made: its slack is open, and a release run
+allows nothing open, so it could only fail, and it takes 90 minutes.
