@@ -55,6 +55,7 @@ module table_tb;
   typedef struct {
     longint due;
     int index;
+    bit cut;
     logic [ACTION_BITS-1:0] action;
     logic [1:0] status;
   } response_t;
@@ -78,6 +79,18 @@ module table_tb;
   int responses_checked = 0;
   int writes_done = 0;
   int status_seen[3] = '{0, 0, 0};
+
+  // A write cut by a reset: the entry may hold either word afterwards, but
+  // every lane must read the same one.
+  int cut_step = -1;
+  int cut_lead;
+  int cut_index = -1;
+  bit cut_raw;
+  logic [WORD_BITS-1:0] cut_port_word;
+  logic [WORD_BITS-1:0] cut_words[2];
+  int cut_kept;
+  int cuts_landed = 0;
+  int cuts_lost = 0;
 
   // HELPERS
 
@@ -136,7 +149,9 @@ module table_tb;
         if (!rsp_valid[lane]) begin
           fail($sformatf("lane %0d no response to entry %0d", lane, response.index));
         end
-        if (status != response.status || action != response.action) begin
+        if (response.cut) begin
+          check_cut(lane, action, status);
+        end else if (status != response.status || action != response.action) begin
           fail($sformatf("lane %0d entry %0d word %032x: status %0d action %030x, expected status %0d action %030x",
                          lane, response.index, stored[response.index], status, action, response.status,
                          response.action));
@@ -149,12 +164,34 @@ module table_tb;
     end
   endfunction
 
+  function automatic void check_cut(int lane, logic [ACTION_BITS-1:0] action, logic [1:0] status);
+    logic [ACTION_BITS-1:0] expected_action;
+    int expected_status;
+    int kept;
+    kept = -1;
+    for (int k = 0; k < 2; k++) begin
+      encap_model_pkg::secded_decode(cut_words[k], expected_status, expected_action);
+      if (status == 2'(expected_status) && action == expected_action) begin
+        kept = k;
+      end
+    end
+    if (kept < 0) begin
+      fail($sformatf("lane %0d entry %0d after a write cut by reset: status %0d action %030x, neither the old nor the new word",
+                     lane, cut_index, status, action));
+    end else if (cut_kept >= 0 && kept != cut_kept) begin
+      fail($sformatf("lane %0d entry %0d after a write cut by reset: the %s word, where another lane read the %s word",
+                     lane, cut_index, kept ? "new" : "old", cut_kept ? "new" : "old"));
+    end
+    cut_kept = kept;
+  endfunction
+
   function automatic void expect_lookup(int lane, int index);
     response_t response;
     int status;
     encap_model_pkg::secded_decode(stored[index], status, response.action);
     response.status = 2'(status);
     response.index = index;
+    response.cut = index == cut_index;
     response.due = cycle + RESPONSE_CYCLES;
     expected[lane].push_back(response);
   endfunction
@@ -173,6 +210,20 @@ module table_tb;
       write_slot = 1'b0;
       return;
     end
+
+    // cut write, with rst_n falling cut_lead cycles after cfg_wr_valid
+    if (cut_step >= 0) begin
+      cfg_wr_valid <= cut_step == 0;
+      cfg_wr_raw <= cut_raw;
+      cfg_wr_index <= INDEX_BITS'(cut_index);
+      cfg_wr_word <= cut_port_word;
+      if (cut_step == cut_lead) begin
+        rst_n <= 1'b0;
+      end
+      cut_step = cut_step < cut_lead || cut_step < 1 ? cut_step + 1 : -1;
+      return;
+    end
+
     cfg_wr_raw <= 1'($urandom);
     cfg_wr_index <= INDEX_BITS'($urandom);
     cfg_wr_word <= random_word();
@@ -273,6 +324,42 @@ module table_tb;
     repeat (START_CYCLES + 1) @(negedge clk);
   endtask
 
+  // A write whose cfg_wr_valid is sampled `lead` edges before A, then the
+  // entry read on every lane.
+  task automatic cut_write(int lead);
+    repeat (2) @(negedge clk);
+    cut_index = random_range(0, TABLE_ENTRIES - 1);
+    cut_raw = 1'($urandom);
+    cut_port_word = random_word();
+    cut_words[0] = stored[cut_index];
+    cut_words[1] = cut_raw ? cut_port_word : encap_model_pkg::secded_encode(cut_port_word[ACTION_BITS-1:0]);
+    if (cut_words[1] == cut_words[0]) begin
+      cut_port_word = ~cut_port_word;
+      cut_words[1] = ~cut_words[1];
+    end
+    cut_kept = -1;
+    cut_lead = lead;
+    cut_step = 0;
+    wait (cut_step < 0);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (START_CYCLES + 1) @(negedge clk);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookups[lane].push_back(cut_index);
+      lookups[lane].push_back(cut_index);
+    end
+    wait_idle();
+    stored[cut_index] = cut_words[cut_kept];
+    written[cut_index] = 1'b1;
+    cut_index = -1;
+    if (cut_kept == 1) begin
+      cuts_landed++;
+    end else begin
+      cuts_lost++;
+    end
+  endtask
+
   // TEST
 
   task automatic run_test();
@@ -289,20 +376,21 @@ module table_tb;
       end
     end
     wait_idle();
+    // Row b of every bank holds the single error at bit b, and the other
+    // errors go to rows 128 to 255, so that no later write hides one.
     for (int b = 0; b < WORD_BITS; b++) begin
       for (int bank = 0; bank < TABLE_BANKS; bank++) begin
-        index = 256 * bank + random_range(0, 255);
         word = encap_model_pkg::secded_encode(ACTION_BITS'(random_word()));
         word[b] = ~word[b];
-        plant(index, 1'b1, word);
+        plant(256 * bank + b, 1'b1, word);
       end
     end
     for (int i = 0; i < 128; i++) begin
-      index = random_range(0, TABLE_ENTRIES - 1);
+      index = 256 * random_range(0, TABLE_BANKS - 1) + random_range(128, 255);
       plant(index, 1'b1, with_errors(encap_model_pkg::secded_encode(ACTION_BITS'(random_word())), 2 + i % 2));
     end
     for (int i = 0; i < 32; i++) begin
-      plant(random_range(0, TABLE_ENTRIES - 1), 1'b1, random_word());
+      plant(256 * random_range(0, TABLE_BANKS - 1) + random_range(128, 255), 1'b1, random_word());
     end
     wait_idle();
     read_all();
@@ -323,6 +411,11 @@ module table_tb;
       end
     end
     wait_idle();
+
+    // resets that cut a write at each distance from A
+    for (int lead = 0; lead < 3; lead++) begin
+      cut_write(lead);
+    end
 
     // a reset with a lookup in flight on every lane; the table keeps its words
     for (int lane = 0; lane < LANES; lane++) begin
@@ -370,6 +463,7 @@ module table_tb;
 
     $display("table: %0d responses checked (%0d clean, %0d corrected, %0d uncorrectable), %0d writes",
              responses_checked, status_seen[0], status_seen[1], status_seen[2], writes_done);
+    $display("table: writes cut by reset, %0d landed and %0d lost", cuts_landed, cuts_lost);
     $display("%0d cycles", cycle);
     if (!failed) begin
       $display("BENCH PASS");
