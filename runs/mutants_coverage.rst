@@ -225,3 +225,66 @@ Not checked
   still misses at 25 of 30.
 * The other draws (``--seed``) were not run.
 * A write presented to the table while its reset is low is not tested.
+
+Table bench after release 1.0
+-----------------------------
+
+The release run of ``tunnel_table`` at 26ed355 failed on mutants alone, with
+25 of 30 over all modules and 19 of 20 in control logic::
+
+    FAIL  mutants      1 of 2 items passed, 872 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Its survivors are the five flag corrections of the table above (0, 6, 10, 12
+and 14) and mutant 93, ``write_valid`` not reset. The release uses the
+default draw. Rerun from this tree with ``--only bench,mutants``
+(mut_table_rel), the table bench catches all five flag corrections, and only
+mutant 93 survives. Sign-off counts an extra bench for the mutant and
+coverage checks but not at a release, where the top's bench alone binds.
+That bench cannot see action bits 119:99 through the lanes, so no change to
+the table bench can lift the release figure above 25 of 30.
+``signoff run ... --only bench,mutants --release`` is refused ("a release
+runs every check: drop --only"), so the release bars were not run here.
+
+We still tightened the table bench in two places:
+
+* The single errors now stand at fixed rows. Row ``b`` of every bank holds a
+  word with bit ``b`` inverted, and the double and triple errors and the
+  random words go to rows 128 to 255. Before, each single error went to a
+  random row of its bank, and about a third of them were overwritten by a
+  later plant before the read (a fifth by another single error in the same
+  row). Every written entry is still
+  read once on every lane.
+* Three resets now cut a write, with ``cfg_wr_valid`` sampled 0, 1 and 2
+  edges before A. The specification (Capstan-ENCAP interface, Reset and
+  Table write slot) says that the table keeps its contents over a reset, but
+  not whether a write that the reset cuts takes effect. The bench therefore
+  accepts the old or the new word in that entry, requires every lane to read
+  the same one, and prints how many writes landed. The final reset and read
+  of every entry show that no other entry changed.
+
+The RTL loses the write sampled at A and completes the two earlier ones
+("2 landed and 1 lost"). Mutant 93 completes all three ("3 landed and 0
+lost" in its run), which the specification allows, so it survives until the
+specification states the outcome of a write cut by reset.
+
+=============  ===========  =========  ==============================
+run            all          control    table bench
+=============  ===========  =========  ==============================
+release, v1.0  25 (83.3%)   19 (95%)   not counted
+mut_table_rel  30 (100%)    19 (95%)   8,345 cycles, 0.05 s
+mut_table_cut  30 (100%)    19 (95%)   8,442 cycles, 0.07 s
+=============  ===========  =========  ==============================
+
+Both runs give 83.3% and 95% by the top's bench alone. The times are the
+mean of ten runs on one thread with ``+seed=1``, on a loaded machine.
+
+``table_replica_write_in_reset.patch`` makes replica 0 drop a write while the
+table's reset is low. The new bench fails on it ("lane 1 entry 826 after a
+write cut by reset: the new word, where another lane read the old word"),
+and the previous bench passes. ``table_correction_bit110.patch``,
+``table_correction_bit88.patch`` and ``table_bank_write.patch`` still fail
+the new bench, at entries 366, 344 and 452.
+
+Not checked here: the release bars, the other draws, and a write presented
+while ``rst_n`` is already low.
