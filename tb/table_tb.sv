@@ -80,8 +80,8 @@ module table_tb;
   int writes_done = 0;
   int status_seen[3] = '{0, 0, 0};
 
-  // A write cut by a reset: the entry may hold either word afterwards, but
-  // every lane must read the same one.
+  // After a write cut by a reset the entry may hold either word, but every
+  // lane must read the same one.
   int cut_step = -1;
   int cut_lead;
   int cut_index = -1;
@@ -324,8 +324,7 @@ module table_tb;
     repeat (START_CYCLES + 1) @(negedge clk);
   endtask
 
-  // A write whose cfg_wr_valid is sampled `lead` edges before A, then the
-  // entry read on every lane.
+  // write sampled lead edges before A, then its entry read on every lane
   task automatic cut_write(int lead);
     repeat (2) @(negedge clk);
     cut_index = random_range(0, TABLE_ENTRIES - 1);
