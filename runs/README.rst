@@ -245,7 +245,8 @@ Records
   (top-81 and top-83, not kept), and the sign-off extraction of the wide
   trunk wires (top-82 at the minimum width, top-85 stopped in the tree step).
 * ci-13 is the CI run of commit d4abd96 on a clean clone (1,169 s, exit
-  0); ci-14 that of the table bench's new tests after the tag v1.0.
+  0); ci-14 that of commit 914d11a, the table bench's new tests after the
+  tag v1.0 (987 s, exit 0).
 * ``make_signoff.rst``: signoff-1, ``make signoff`` from a clean checkout
   of commit 26ed355 (lane-30, table-27 and top-84, equal to lane-29,
   table-26 and top-80), the first such run, and the release bars of the
