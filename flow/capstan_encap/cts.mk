@@ -21,6 +21,9 @@ export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_L
 # later on the same repeaters.
 export TOP_TRUNK_WIDTH = 0.16
 
+# The top's clock gates, in the flavour of the tree's buffers.
+export TOP_GATE_CELL = ICGx2_ASAP7_75t_L
+
 # The trees below the roots take LVT buffers, like the partitions' trees.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 

@@ -287,6 +287,28 @@ foreach iterm $sinks {
   $iterm connect $nearest
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
+    set gate_roots([$inst getName]) $nearest
+  }
+}
+
+# CLOCK GATES
+# Each gate of the top takes TOP_GATE_CELL and stands beside its root, so
+# that its own tree, built of buffers, spans the way to its registers. Where
+# the placer had put it, among its registers, ICGx1 in RVT took the root's
+# wire as its load: in top-84 lane 3's ingress gates stood 95 um from their
+# root and took 79 ps at SS and 58 ps at FF, a stage of wire that scales
+# between corners unlike the rest of the tree.
+foreach net $gated_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    $gate swapMaster [$db findMaster $::env(TOP_GATE_CELL)]
+    set root [lindex [lmap load [$gate_roots([$gate getName]) getITerms] {
+      expr {[$load isOutputSignal] ? [$load getInst] : [continue]}
+    }] 0]
+    lassign [$root getLocation] x y
+    $gate setLocation $x [expr {$y + [[$root getMaster] getHeight]}]
+    $gate setPlacementStatus PLACED
   }
 }
 
