@@ -155,9 +155,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 # The partitions are timed by their routed views at both corners. The chains
 # ahead of the top's clock units are trimmed on the routed wires first, and
 # the repair hook runs after them.
-TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl flow/scripts/hold_trim.tcl
+
+# A unit gains at most TOP_TRIM_STAGES chain buffers, and the first buffer of
+# its chain takes one of TOP_TRIM_SIZES.
+TOP_TRIM_STAGES = 6
+TOP_TRIM_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
+# An RVT cell on a setup miss takes its LVT twin where its paths keep this
+# much hold (ps), as much as the routed repair aims at.
+TOP_HOLD_TRIM_MARGIN = 5
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
@@ -165,6 +175,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
 	  ECO_REPAIR=flow/scripts/top_clock_trim.tcl TOP_ROUTED_REPAIR=$(ECO_REPAIR) TOP_VIEWS=$(TOP_VIEWS) \
+	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_capstan_encap)' REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -16,16 +16,16 @@ proc view_table {text type slew} {
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
-proc partition_insertion {inst} {
-  set file [open [file join $::env(TOP_VIEWS) [[$inst getMaster] getName]_slow.lib]]
+proc partition_insertion {inst {scene slow}} {
+  set file [open [file join $::env(TOP_VIEWS) [[$inst getMaster] getName]_$scene.lib]]
   set text [read $file]
   close $file
   set slew [get_property [get_pins [$inst getName]/clk] slew_max_rise]
   expr {([view_table $text min $slew] + [view_table $text max $slew]) / 2}
 }
 
-proc clock_mid_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+proc clock_mid_arrival {pin {scene slow}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "clock_units: no rising clock arrival at [get_full_name $pin]"
   }
@@ -55,23 +55,23 @@ proc clock_registers_below {pin} {
   return $found
 }
 
-proc clock_mean_arrival {registers} {
+proc clock_mean_arrival {registers {scene slow}} {
   set sum 0.0
   foreach pin $registers {
-    set sum [expr {$sum + [clock_mid_arrival $pin]}]
+    set sum [expr {$sum + [clock_mid_arrival $pin $scene]}]
   }
   expr {$sum / [llength $registers]}
 }
 
-# partition_mean_arrival gives the partitions' mean register arrival at SS,
-# each partition's clock pin plus the insertion of its slow view.
-proc partition_mean_arrival {} {
+# partition_mean_arrival gives the partitions' mean register arrival at one
+# corner, each partition's clock pin plus the insertion of its view.
+proc partition_mean_arrival {{scene slow}} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set insertion [partition_insertion $inst]
-      lappend arrivals [expr {[clock_mid_arrival [get_pins [$inst getName]/clk]] + $insertion}]
-      utl::info FLW 942 [format "Partition %s: %.1f ps of insertion in its view." [$inst getName] $insertion]
+      set insertion [partition_insertion $inst $scene]
+      lappend arrivals [expr {[clock_mid_arrival [get_pins [$inst getName]/clk] $scene] + $insertion}]
+      utl::info FLW 942 [format "Partition %s: %.1f ps of insertion in its %s view." [$inst getName] $insertion $scene]
     }
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
