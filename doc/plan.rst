@@ -746,6 +746,15 @@ Clock tree and trunk
 * 7815121. The trunk nets driven from the west column keep four times the
   least spacing. The column's coupling put lane 0's tap 8 ps after the others,
   and the tap spread went from 14.6 to 8.0 ps in top-52 (same record).
+* c257304. The top's clock gates take ICGx2 in LVT and stand beside their
+  roots. Among their registers, 95 um from the root, lane 3's ingress gates
+  took the root's wire as their load and scaled between corners unlike the
+  rest of the tree (The top's clock units and the inputs' window).
+* 720e612. The routed trim judges each unit at SS and FF together and sizes
+  the first chain buffer. Balanced at SS alone, lane 3's ingress registers
+  stood 17 ps after the top's mean at FF; the spread of the top's registers
+  went from 10.5 and 8.3 ps (SS, FF) in top-84 to 6.5 ps at both in top-98
+  (same record).
 
 Power grid
 ~~~~~~~~~~
@@ -798,6 +807,14 @@ Flow
   top (5 ps) pads no end that already meets its margin. In lane-28 it padded
   417 ends that held 5 to 25 ps, and ten inputs missed setup by up to 2.0 ps
   (Lane ingress inputs: hold cells that setup paid for).
+* 720e612 and afe2adc. After the top's routed repair, hold cells on setup
+  misses go where their paths keep 5 ps of hold at FF without them, and RVT
+  cells on setup misses take their LVT twins where the same margin holds. A
+  port path gets no reconvergence credit, so an input's minimum delay of 0
+  asks for about 86 ps of data delay at FF, which RVT hold cells pay for 2.3
+  to 2.7 times over at SS. Flat setup went from -26.4 ps on 2,039 ends in
+  top-84 to -22.2 ps on 53 ends in top-98, and flat hold at FF from -9.5 to
+  +0.4 ps (The top's clock units and the inputs' window).
 
 Figures put right
 ~~~~~~~~~~~~~~~~~

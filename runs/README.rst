@@ -183,6 +183,17 @@ lane-30     encap_lane    whole run   +1.4    0       +6.3     --        ok   11
 table-27    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
 top-84      top           final       -24.4   -12454  -9.4     --        0    10,054  71,263
 top-84      top           whole run   -48.3   -77990  -60.9    --        ok   10,054  71,263
+top-92      top           eco         --      --      --       --        --   --      --
+top-93      top           final       -91.7   -16327  +0.2     --        0    --      --
+top-94      top           final       -41.8   -9843   -2.0     --        0    --      --
+top-95      top           final       -31.7   -1886   -1.5     --        0    --      --
+top-95      top           sign-off    -56.6   -32220  -60.1    --        --   --      --
+top-96      top           final       -21.9   -774    -10.8    --        0    --      --
+top-96      top           sign-off    -45.1   -57770  -56.2    --        --   --      --
+top-97      top           final       -29.2   -168    -1.2     --        0    --      --
+top-97      top           sign-off    -50.5   -43930  -60.6    --        --   --      --
+top-98      top           final       -19.5   -120    -1.2     --        0    10,076  71,508
+top-98      top           sign-off    -45.4   -45160  -60.6    --        --   10,076  71,508
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -253,6 +264,12 @@ Records
   partitions. Release 1.0 is taken from it.
 * ``top_trunk_corners.rst``: the trunk's stages across corners in
   sign-off's extraction, trials top-90 and top-91 (not kept).
+* ``top_clock_units.rst``: the inputs' window, the top's clock gates beside
+  their roots, the routed trim at both corners and the hold cells on setup
+  misses (top-92 to top-98, commit afe2adc; sign-off rows are
+  ``--only slack``).
+* ci-15 is the CI dry run of commit 720e612 (top-97's scripts) on a clean
+  clone: exit 0 in 1,052 s.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
