@@ -12,8 +12,9 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-84, with the partitions of lane-30 and table-27, all built by one
-``make signoff`` from a clean checkout of commit 26ed355.
+run top-98 (commit afe2adc), with the partitions of lane-30 and table-27.
+``make signoff`` from a clean checkout of afe2adc (signoff-2) rebuilt the
+same three layouts figure for figure.
 
 Streams
 -------
@@ -42,22 +43,23 @@ must drive ``clk`` at least that strongly and close to the pin.
 An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops. Arrivals from the pin,
-run top-84:
+run top-98:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 324.0 to  251.8 to  210.3 to
-                                         339.9     260.6     214.6
-registers, latest (insertion)            666.2     505.4     413.0
-top's registers, mean of early and late  581.6     442.7     362.8
-partitions' registers, mean              580.3 to  437.5 to  353.5 to
-                                         586.5     445.8     365.6
+taps, earliest to latest                 338.6 to  261.7 to  215.9 to
+                                         342.1     265.8     222.9
+registers, latest (insertion)            669.6     506.5     418.9
+top's registers, mean of early and late  587.0     446.9     365.9
+partitions' registers, mean              586.7 to  446.8 to  365.1 to
+                                         596.8     450.2     371.7
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, and top-84 is 16.2 ps over it at the
-top's registers on the roots of lane 1. That is open work on the top's tree
-and does not change what the chip must provide.
+The insertion limit is 650 ps at SS, and top-98 is 19.6 ps over it at the
+decoder's registers on the early root and 5.9 ps over it in the lanes. That
+is open work on the top's tree and does not change what the chip must
+provide.
 
 What the neighbours must meet:
 
@@ -152,7 +154,7 @@ Scan
 ----
 
 ``scan_in`` and ``scan_out`` carry 438 chains, each of which starts and ends
-in one level. The chains were traced on the final layouts of top-84, lane-30
+in one level. The chains were traced on the final layouts of top-98, lane-30
 and table-27 (``build/LEVEL/scan_chains.json``, which also lists every
 chain's flops in order).
 
@@ -278,14 +280,14 @@ that face the block must be clocked at this arrival, within the window below.
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-2 (top-84):
+hand-off constraints of ``func``. Figures of handoff-3 (top-98):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      581.5 ps                        23.1 ps       1.0 ps
-TT      442.7 ps                        42.7 ps       44.3 ps
-FF      362.8 ps                        23.1 ps       20.1 ps
+SS      587.0 ps                        27.6 ps       14.4 ps
+TT      446.9 ps                        45.4 ps       38.4 ps
+FF      365.9 ps                        24.8 ps       28.1 ps
 ======  ==============================  ============  =============
 
 The window holds for the block's side of each port only. The neighbours' own
@@ -307,15 +309,15 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 764.5 ps at SS, over the 740 ps clock, because
-  top-84 still misses setup in flat timing by 26.4 ps (the decoder to the
-  reply stage and the north inputs). It is 546.4 ps at TT and 475.1 ps at FF.
+* The minimum period is 745.1 ps at SS, over the 740 ps clock, because
+  top-98 still misses setup in flat timing (-22.2 ps, the control inputs and
+  the decoder to the reply stage). It is 549.1 ps at TT and 475.1 ps at FF.
 
 Checks
 ~~~~~~
 
 ==============================  =============================================  =========================
-check                           what is compared                               top-84 (handoff-2)
+check                           what is compared                               top-98 (handoff-3)
 ==============================  =============================================  =========================
 ``handoff-gds-check``           one top cell over the die, four lanes and the  pass
                                 table drawn, no empty cell but the SRAM

@@ -270,6 +270,9 @@ Records
   ``--only slack``).
 * ci-15 is the CI dry run of commit 720e612 (top-97's scripts) on a clean
   clone: exit 0 in 1,052 s.
+* handoff-3 is ``make handoff`` on top-98: every view builds and passes its
+  checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
+  TT and FF); the model's minimum period is 745.1 ps at SS.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

@@ -99,7 +99,9 @@ Sign-off's figures stay far from the flat ones. Its extraction gives the
 trunk's 0.16 um wires the resistance of the least width (the record "Pin
 registers of the top's counters", section "Extraction of the trunk"), so a
 clock path that runs longer on the trunk's branches and risers arrives
-later there than on silicon. Its worst hold path at FF in top-98 launches
+later there than on silicon. In top-98 ``clock_trunk_west_out`` sums to
+3,864 ohm and 41.9 fF in sign-off's extraction at SS, and to 1,141 ohm and
+59.2 fF in the flow's. Its worst hold path at FF in top-98 launches
 on the decoder's early root at 361.9 ps and captures on lane 2's north
 gates root at 497.6 ps, over ``clock_trunk_east`` (72.8 ps against 41.4 ps
 on the west side), the branch and the riser.
