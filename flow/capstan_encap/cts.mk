@@ -8,11 +8,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
-# Repeaters stand at most this far apart (um) along the trunk. The table's
-# branch has one inverter more than a lane's where a lane has its tap buffer,
-# and with the strongest inverters it comes 4 to 13 ps after the lanes' taps
-# on estimated wires.
+# Repeaters stand at most this far apart (um) along the trunk, and along the
+# table's branch at most TOP_TABLE_STEP apart. With the lanes' pins on their
+# branch ends and the table's branch at 150 um steps, the table's tap came
+# 22.7 ps after the lanes' in run top-100.
 export TOP_TRUNK_STEP = 150
+export TOP_TABLE_STEP = 200
 export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_L
 export TOP_LANE_REPEATER = INVx13_ASAP7_75t_L
 export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_L

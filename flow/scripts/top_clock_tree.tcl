@@ -118,7 +118,10 @@ proc clock_net {name} {
 # the path's end, and returns the net that the last one drives.
 set ::trunk_cells {}
 set ::trunk_nets {}
-proc branch {net points master prefix {even 0}} {
+proc branch {net points master prefix {even 0} {step ""}} {
+  if {$step eq ""} {
+    set step $::trunk_step
+  }
   set lengths {}
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -126,7 +129,7 @@ proc branch {net points master prefix {even 0}} {
     lappend lengths $length
     set total [expr {$total + $length}]
   }
-  set segments [expr {max(1, int(ceil($total / $::trunk_step - 1e-6)))}]
+  set segments [expr {max(1, int(ceil($total / $step - 1e-6)))}]
   if {$even && [string match INV* $master] && $segments % 2} {
     incr segments
   }
@@ -202,13 +205,14 @@ set west [branch $centre [list [list $centre_x $north_y] [list $west_x $north_y]
 set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]] $lane_repeater clock_trunk_east]
 
 # TAPS
-# The table's branch is about as long as a lane's from the centre, and its
-# repeaters are sized so that its tap comes with the lanes'. Each branch ends
-# in a tap cell beside its partition's clock pin, which drives that pin
-# alone. It inverts where the branch has an odd count of inverters, which
-# happens on the table's branch alone. With the partition pin on the tree
-# builder's net, the builder delayed the pin by up to 80 ps to balance it with
-# the gated registers.
+# Each branch ends in the channel at its partition's clock pin, and the pin
+# hangs on the branch's last net. The table's branch is about 150 um longer
+# than a lane's from the centre, so its repeaters stand up to TOP_TABLE_STEP
+# apart, and an inverter beside its pin drives the pin alone where its count
+# of inverters would leave the clock inverted. A tap buffer beside each lane's
+# pin took 27 ps at SS of pure insertion, and in top-98 the lanes' registers
+# reached 655.9 ps against 650. The tree builder works on the roots' nets
+# only, so it leaves the branch nets and the partition pins alone.
 #
 # Beside each lane's tap the branch also feeds the top's own registers: a root
 # buffer for those in the channels and the west column, and a riser up the
@@ -223,15 +227,20 @@ set roots {}
 foreach tap $taps source [list $west $west $east $east $centre] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
   lassign $tap name pin drop_x tap_y
   set master [expr {$name eq $table_name ? $table_repeater : $lane_repeater}]
+  set step [expr {$name eq $table_name ? $::env(TOP_TABLE_STEP) : $::trunk_step}]
   set net [branch $source [list [list $from_x $north_y] [list $drop_x $north_y] [list $drop_x $tap_y]] \
-    $master clock_branch_$name]
+    $master clock_branch_$name 0 $step]
   lappend branch_nets $net
   set odd [expr {[dict get $::inversions [$net getName]] % 2}]
   if {$odd && $name ne $table_name} {
     error "top_clock_tree: the branch to $name inverts the clock, and the top's registers hang on it"
   }
-  $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y [expr {$odd ? $table_repeater : $tap_buffer}] $net]
-  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  if {$odd} {
+    $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y $table_repeater $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  } else {
+    $pin connect $net
+  }
   if {$name eq $table_name} continue
 
   lappend roots [list [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $tap_buffer $net] $drop_x $tap_y flops]
