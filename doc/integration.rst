@@ -12,9 +12,10 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-98 (commit afe2adc), with the partitions of lane-30 and table-27.
-``make signoff`` from a clean checkout of afe2adc (signoff-2) rebuilt the
-same three layouts figure for figure.
+run top-101 (commit 18059a3), with the partitions of lane-30 and table-27.
+The power figures come from the whole sign-off runs of ``make signoff`` on
+commit afe2adc (signoff-2), whose top (top-98) differs from top-101 in the
+ends of the clock trunk's branches only.
 
 Streams
 -------
@@ -43,23 +44,21 @@ must drive ``clk`` at least that strongly and close to the pin.
 An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops. Arrivals from the pin,
-run top-98:
+run top-101:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 338.6 to  261.7 to  215.9 to
-                                         342.1     265.8     222.9
-registers, latest (insertion)            669.6     506.5     418.9
-top's registers, mean of early and late  587.0     446.9     365.9
-partitions' registers, mean              586.7 to  446.8 to  365.1 to
-                                         596.8     450.2     371.7
+taps, earliest to latest                 309.2 to  243.6 to  201.7 to
+                                         321.4     249.8     207.6
+registers, latest (insertion)            648.7     494.2     407.1
+top's registers, mean of early and late  570.6     434.4     355.3
+partitions' registers, mean              569.2 to  433.1 to  351.0 to
+                                         574.7     438.3     361.1
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, and top-98 is 19.6 ps over it at the
-decoder's registers on the early root and 5.9 ps over it in the lanes. That
-is open work on the top's tree and does not change what the chip must
-provide.
+The insertion limit is 650 ps at SS, which top-101 meets with 1.3 ps to
+spare at the decoder's registers on the early root.
 
 What the neighbours must meet:
 
@@ -154,7 +153,7 @@ Scan
 ----
 
 ``scan_in`` and ``scan_out`` carry 438 chains, each of which starts and ends
-in one level. The chains were traced on the final layouts of top-98, lane-30
+in one level. The chains were traced on the final layouts of top-101, lane-30
 and table-27 (``build/LEVEL/scan_chains.json``, which also lists every
 chain's flops in order).
 
@@ -280,15 +279,20 @@ that face the block must be clocked at this arrival, within the window below.
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-3 (top-98):
+hand-off constraints of ``func``. Figures of handoff-4 (top-101):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      587.0 ps                        27.6 ps       14.4 ps
-TT      446.9 ps                        45.4 ps       38.4 ps
-FF      365.9 ps                        24.8 ps       28.1 ps
+SS      570.6 ps                        25.9 ps       -20.0 ps
+TT      434.5 ps                        47.0 ps       46.8 ps
+FF      355.4 ps                        29.7 ps       29.5 ps
 ======  ==============================  ============  =============
+
+At SS the early side is negative: in flat timing ``egr_data`` misses its
+300 ps output budget by up to 20.0 ps from the egress skids' select
+registers, so until that miss is closed the MAC's registers must be clocked
+20.0 to 25.9 ps after the reference arrival at SS.
 
 The window holds for the block's side of each port only. The neighbours' own
 paths keep their budgets, and their own tree's variation comes out of their
@@ -309,15 +313,14 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 745.1 ps at SS, over the 740 ps clock, because
-  top-98 still misses setup in flat timing (-22.2 ps, the control inputs and
-  the decoder to the reply stage). It is 549.1 ps at TT and 475.1 ps at FF.
+* The minimum period is 740.5 ps at SS, over the 740 ps clock by 0.5 ps. It
+  is 548.9 ps at TT and 475.0 ps at FF.
 
 Checks
 ~~~~~~
 
 ==============================  =============================================  =========================
-check                           what is compared                               top-98 (handoff-3)
+check                           what is compared                               top-101 (handoff-4)
 ==============================  =============================================  =========================
 ``handoff-gds-check``           one top cell over the die, four lanes and the  pass
                                 table drawn, no empty cell but the SRAM

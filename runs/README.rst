@@ -194,6 +194,9 @@ top-97      top           final       -29.2   -168    -1.2     --        0    --
 top-97      top           sign-off    -50.5   -43930  -60.6    --        --   --      --
 top-98      top           final       -19.5   -120    -1.2     --        0    10,076  71,508
 top-98      top           sign-off    -45.4   -45160  -60.6    --        --   10,076  71,508
+top-100     top           final       -18.5   -44     -1.3     --        0    --      --
+top-101     top           final       -20.0   -79     +0.8     --        0    9,994   69,991
+top-101     top           sign-off    -52.8   -37610  -61.8    --        --   9,994   69,991
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -266,8 +269,9 @@ Records
   sign-off's extraction, trials top-90 and top-91 (not kept).
 * ``top_clock_units.rst``: the inputs' window, the top's clock gates beside
   their roots, the routed trim at both corners and the hold cells on setup
-  misses (top-92 to top-98, commit afe2adc; sign-off rows are
-  ``--only slack``).
+  misses (top-92 to top-98, commit afe2adc), and the partitions' clock pins
+  on their branch ends (top-100 and top-101, commit 18059a3); sign-off rows
+  are ``--only slack``.
 * ci-15 is the CI dry run of commit 720e612 (top-97's scripts) on a clean
   clone: exit 0 in 1,052 s.
 * handoff-3 is ``make handoff`` on top-98: every view builds and passes its

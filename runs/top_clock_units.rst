@@ -2,8 +2,9 @@ The top's clock units and the inputs' window
 ============================================
 
 Runs top-92 to top-98 change the top's clock tree step and its routed
-repair, from the placement of top-84. Main carries the result from commit
-afe2adc (top-98). The trunk, its 0.16 um wires and the partitions are those
+repair, from the placement of top-84, and top-100 and top-101 the ends of
+the trunk's branches. Main carries top-98 from commit afe2adc and top-101
+from commit 18059a3. The trunk's 0.16 um wires and the partitions are those
 of top-84.
 
 Failing paths
@@ -106,6 +107,47 @@ on the decoder's early root at 361.9 ps and captures on lane 2's north
 gates root at 497.6 ps, over ``clock_trunk_east`` (72.8 ps against 41.4 ps
 on the west side), the branch and the riser.
 
+Partition pins on the branch ends
+---------------------------------
+
+Each lane's clock pin was driven alone by a BUFx24 tap buffer beside it,
+27 ps at SS of pure insertion, and in top-98 the lanes' registers reached
+655.9 ps and the decoder's 669.6 ps against 650. In top-100 each lane's pin
+hangs on its branch's last net; the tree builder works on the roots' nets
+only and leaves that net alone. The lanes' taps came 30 ps earlier, but the
+table's, behind its branch of four inverters and a tap inverter, came
+22.7 ps after theirs. In top-101 the table's branch takes repeaters up to
+200 um apart (``TOP_TABLE_STEP``), three inverters, and its pin too hangs on
+the branch end (commit 18059a3).
+
+==================================  ================  ================  ================
+figure                              top-98            top-100           top-101
+==================================  ================  ================  ================
+taps at SS                          338.6 to 342.1    308.0 to 330.7    309.2 to 321.4
+tap spread                          3.6               22.7              12.2
+insertion: lanes, table, top        655.9, 659.6,     631.3, 651.7,     640.4, 634.5,
+                                    669.6             642.1             648.7
+tap or root to register             385.2             355.1             354.5
+flow setup, TNS                     -19.5, -0.12 ns   -18.5, -0.04 ns   -20.0, -0.08 ns
+flow hold                           -1.2              -1.3              +0.8
+flat setup at SS                    -22.2, 53 ends    --                -29.4, 64 ends
+flat hold at FF                     +0.4              --                +2.1
+flat table to lane at SS            -3.0              --                +6.8
+sign-off setup at SS                -45.4, 4,384,     --                -52.8, 4,230,
+                                    -45.2 ns                            -37.6 ns
+sign-off hold at FF                 -60.6, 6,793      --                -61.8, 6,873
+sign-off hold at SS                 -14.1, 1          --                passes
+hold cells, all HB and repair's     14.08%, 11.86%    --, 11.86%        13.27%, 11.00%
+==================================  ================  ================  ================
+
+Insertion and tap spread now meet the specification's 650 ps and 15 ps at
+SS. The decoder's early root, at the trunk's west point, still carries
+354.5 ps to its registers against the 310 ps of the plan's split, which
+stays listed. Sign-off's worst setup path in top-101 runs from the table
+into lane 0: the table's branch has fewer, longer stages, more wire in each,
+and sign-off's extraction slows them more than the flow's. Repeated from
+the committed scripts, top-101 gave the same summary figure for figure.
+
 Trials not kept
 ---------------
 
@@ -120,6 +162,6 @@ Trials not kept
 Not run
 -------
 
-The whole sign-off of top-98 is part of ``make signoff`` (the record "Sign-off
-from a clean checkout"). No change was made to the partitions, the trunk or
-the RTL here.
+The whole sign-off of top-98 is part of ``make signoff`` (run signoff-2, the
+record "Sign-off from a clean checkout"). Top-101 has had no whole sign-off
+run. No change was made to the partitions or the RTL here.
