@@ -198,7 +198,7 @@ outside the block's share.
 The static drop limit is 3% per rail, shared between the levels because their
 drops add: 1.0% inside each partition and 2.0% in the top. Power and current
 per rail at TT, 0.7 V, with the workload's activity, come from the whole
-sign-off runs of signoff-1 (lane-30, table-27 and top-84). The top's run
+sign-off runs of signoff-2 (lane-31, table-28 and top-99). The top's run
 counts the whole block, so its own cells are its figure less the
 partitions'.
 
@@ -207,14 +207,14 @@ level               power (mW)  current (mA)      drop VDD / VSS   share
 ==================  ==========  ================  ===============  ===========
 lane (each of 4)    95.8        136.9             0.49% / 0.50%    1.0%
 table               159.5       227.9             0.60% / 0.62%    1.0%
-top's own cells     49.3        70.4              1.23% / 1.22%    2.0%
-block               592.1       845.9             1.85% at most    3.0%
+top's own cells     49.5        70.7              1.21% / 1.22%    2.0%
+block               592.2       846.0             1.84% at most    3.0%
 ==================  ==========  ================  ===============  ===========
 
 * The top's drop is taken with each partition's power drawn at its
   instances, so it covers the path from the M9 pins to every partition's
   supply pins. A rail's drop to a cell is the top's drop plus that
-  partition's own, at most 1.72% to a lane cell and 1.85% to a table cell
+  partition's own, at most 1.72% to a lane cell and 1.84% to a table cell
   when the worst points of both levels are added.
 * The SRAMs made 59.1 mW of a lane and 156.8 mW of the table in the runs of
   lane-13 and table-14, against the specification's estimate of 6 mW each.

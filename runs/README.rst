@@ -197,6 +197,9 @@ top-98      top           sign-off    -45.4   -45160  -60.6    --        --   10
 top-100     top           final       -18.5   -44     -1.3     --        0    --      --
 top-101     top           final       -20.0   -79     +0.8     --        0    9,994   69,991
 top-101     top           sign-off    -52.8   -37610  -61.8    --        --   9,994   69,991
+lane-31     encap_lane    whole run   +1.4    0       +6.3     --        ok   11,551  66,480
+table-28    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-99      top           whole run   -45.4   -45160  -60.6    --        ok   10,076  71,508
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -274,9 +277,14 @@ Records
   are ``--only slack``.
 * ci-15 is the CI dry run of commit 720e612 (top-97's scripts) on a clean
   clone: exit 0 in 1,052 s.
+* ``make_signoff.rst`` also holds signoff-2, ``make signoff`` on a fresh
+  clone of commit afe2adc (lane-31, table-28 and top-99, equal to lane-30,
+  table-27 and top-98), and ci-16 is the CI dry run of commit e93da40
+  (top-101) on a clean clone: exit 0 in 1,217 s.
 * handoff-3 is ``make handoff`` on top-98: every view builds and passes its
   checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
-  TT and FF); the model's minimum period is 745.1 ps at SS.
+  TT and FF); the model's minimum period is 745.1 ps at SS. handoff-4 is
+  the same on top-101, all checks passing, 740.5 ps at SS.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

@@ -1,9 +1,83 @@
 Sign-off from a clean checkout
 ==============================
 
+Each run is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone with an empty
+build folder and an empty home directory. It builds every level from
+synthesis to GDS, runs the sign-off command whole on each level in turn, then
+the project's own checks.
+
+Signoff-2
+---------
+
+Run signoff-2 is ``make signoff`` on commit afe2adc, the top's clock gates
+beside their roots, the routed trim at both corners and the hold cells on
+setup misses (``runs/top_clock_units.rst``). It took 8,367 s (2 h 19 min)
+and exited with 2, since three own checks failed. Its layouts lane-31,
+table-28 and top-99 equal lane-30, table-27 and top-98 figure for figure.
+
+::
+
+    SIGNOFF PASS encap_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tunnel_table: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN capstan_encap (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's open items, from its log::
+
+    fail setup/func/SS: -0.045432 ns (at least 0), egr_ready[0] to g_egress[0].u_skid.out_valid$_DFFE_PP_/D;
+         4384 of 32350 endpoints miss, by 45.16 ns in all
+    fail hold/func/SS: -0.014101 ns, ing_data[96] to g_ingress[0].g_config.u_skid.spare_data[641]; 1 of 32350 endpoints miss
+    fail hold/func/TT: -0.033579 ns, u_cfg_decoder.request_data[33]/QN to g_ingress[1].g_data.u_skid.out_data[513]/SI; 3044 miss
+    fail hold/func/FF: -0.060647 ns, u_cfg_decoder.request_data[33]/QN to g_ingress[1].g_data.u_skid.out_data[513]/SI; 6793 miss
+    (shift mode alike)
+
+Sign-off's hold misses follow its extraction of the trunk's wide wires,
+which it prices at the least width (``signoff/pending``, the top's hold row,
+marked as the command's fault). Flat timing on the flow's extraction, which
+stands in for that item, passes hold at SS and FF in both modes. The setup
+misses are partly the same cause and partly the top's control inputs,
+which flat timing misses too (below).
+
+===================  ============  ============  ==============
+figure               encap_lane    tunnel_table  capstan_encap
+===================  ============  ============  ==============
+setup at SS          +1.4 ps       +4.6 ps       -45.4 ps
+hold, worst corner   +6.3 ps       +8.1 ps       -60.6 ps (FF)
+drop VDD / VSS       0.49 / 0.50%  0.60 / 0.62%  1.21 / 1.22%
+power (TT, bench)    95.8 mW       159.5 mW      592.2 mW
+cell area            11,551 um2    1,415 um2     10,076 um2
+===================  ============  ============  ==============
+
+The top's drc check ran 258 rules with no marker beyond the stock ones, and
+ir, lvs, clocks, crossings and levels passed again.
+
+======================  =========  ============================================
+own check               result     figures
+======================  =========  ============================================
+verify                  pass       four-state run, equivalence of each level's
+                                   final netlist, scan shift of 93, 6 and 438
+                                   chains
+floorplan-check         pass       9, 10 and 17 passed; 1, 1 and 2 not checked
+targets                 fail       lane and table pass; top's hold cells 14.08%
+                                   (under 7%), its keep-out, SLVT, channels and
+                                   drop pass
+flat-timing             fail       setup at SS -22.2 ps (53 ends; table to lane
+                                   -3.0 ps on 1), hold at SS and FF in both
+                                   modes and every cross-partition group but
+                                   table to lane pass
+clock-report            fail       insertion 669.6 ps, tap or root to register
+                                   385.2 ps, pin to tap 342.1 ps; tap spread
+                                   3.6 ps and skew pass
+======================  =========  ============================================
+
+Commit 18059a3 (top-101), after this run, meets the insertion and tap spread
+targets in the clock report (``runs/top_clock_units.rst``, Partition pins on
+the branch ends); it has had no whole sign-off run.
+
+Signoff-1
+---------
+
 Run signoff-1 is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of commit
-26ed355, with an empty build folder and an empty home directory. It built
-every level from synthesis to GDS (lane-30, table-27 and top-84), ran the
+26ed355. It built every level from synthesis to GDS (lane-30, table-27 and top-84), ran the
 sign-off command whole on each level in turn, then the project's own checks.
 It took 9,394 s (2 h 37 min): about 10 minutes for the three flows, 36
 minutes for the lane's sign-off, 15 for the table's, 90 for the top's (drc
@@ -11,7 +85,7 @@ alone 37) and 20 for the own checks. The layouts equal those of lane-29,
 table-26 and top-80 figure for figure.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -57,7 +131,7 @@ rail's drop at a partition's worst point is at most the partition's plus
 the top's: 1.72% in a lane and 1.85% in the table, against 3%.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ======================  =========  ============================================
 check                   result     figures
@@ -84,7 +158,7 @@ signal wires, which a placed layout does not have yet (every level), and the
 top's utilization, for which the specification gives no target.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` ran afterwards in the same clone on the two
 partitions, one at a time (``--out`` folders of their own, so that the

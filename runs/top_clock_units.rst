@@ -153,6 +153,13 @@ Trials not kept
 
 * top-92 stopped in the routed repair: the first sizing step swapped a chain
   buffer that was marked dont_touch (ODB-0368).
+* egr-1, on branch ``trial-egress-ready``: the egress skid's control forms
+  its next states from registers and ``in_valid`` and lets ``egr_ready`` only
+  select between them at the last gate (the choices kept as nets). In the
+  flow's extraction every egress control end passed setup at SS (worst
+  +5.1 ps, against 11 of 40 failing in top-97), but the new netlist placed
+  counter 0/3's bits apart, and its increment path missed by 137.3 ps in the
+  flow, so the RTL change waits for the counters' placement.
 * top-93 and top-94 had the gates' LVT cells but not their move beside the
   roots. In top-93 the flow missed setup by 91.7 ps on the decoder's long
   wire to ``read_counter_stage`` through twelve slew and length buffers; the
