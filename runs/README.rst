@@ -280,7 +280,8 @@ Records
 * ``make_signoff.rst`` also holds signoff-2, ``make signoff`` on a fresh
   clone of commit afe2adc (lane-31, table-28 and top-99, equal to lane-30,
   table-27 and top-98), and ci-16 is the CI dry run of commit e93da40
-  (top-101) on a clean clone: exit 0 in 1,217 s.
+  (top-101) on a clean clone: exit 0 in 1,217 s. ci-17, that of commit
+  6cba794, exited 0 in 923 s, and its top equals top-101 figure for figure.
 * handoff-3 is ``make handoff`` on top-98: every view builds and passes its
   checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
   TT and FF); the model's minimum period is 745.1 ps at SS. handoff-4 is
