@@ -328,30 +328,47 @@ the top's own registers hang on branches balanced to the partitions'
 registers.
 
 =======================================  ===========  ===========  ===========
-quantity at SS                           limit        top-52       top-80
+quantity at SS                           limit        top-80       top-101
 =======================================  ===========  ===========  ===========
-insertion, pin to register               650 ps       651.4 ps     666.2 ps
-pin to taps (our split)                  340 ps       337.7 ps     339.9 ps
-tap or root to register (our split)      310 ps       321.0 ps     373.5 ps
-skew, overall                            120 ps       45.8 ps      66.3 ps
-skew, within a partition or the top      60 ps        34.9 ps      53.8 ps
-spread of the five tap arrivals          15 ps        8.0 ps       15.9 ps
+insertion, pin to register               650 ps       666.2 ps     648.7 ps
+pin to taps (our split)                  324 ps       339.9 ps     321.4 ps
+tap to register (our split)              326 ps       373.5 ps     325.3 ps
+root of the top to register              650 ps less  n/a          37.8 ps
+                                         the root's                (39.1 ps)
+                                         arrival
+skew, overall                            120 ps       66.3 ps      59.4 ps
+skew, within a partition or the top      60 ps        53.8 ps      51.7 ps
+spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps
 =======================================  ===========  ===========  ===========
 
-The figures are the clock report on each run's final layout. top-52 is the
-clock of commit 7815121 and top-80 main's layout at commit 212a0dd. In both
-runs insertion and the depth below a tap or root are over their limits, and
-in top-80 the tap spread as well. The 321.0 ps of top-52 is the table's own
-tree below its tap.
+The figures are the clock report on each run's final layout: top-80 is
+main's layout at commit 212a0dd, top-101 that of commit 18059a3. The clock
+report of top-80 judged taps and roots together against 310 ps (373.5 ps at
+a root of the top); top-101 is read with the split below, which judges them
+apart. The root row names the root whose registers come latest from the pin,
+with what the total leaves it in brackets.
 
 * Each partition's tree is built of LVT buffers (the table's of RVT, which
   gave it the shorter minimum period) and brought to a mean insertion of
   280 ps at SS below its pin. A partition whose own tree is shallower gets
   clock buffers between its pin and its tree. Its registers may stand up to
   half of the 60 ps allowed within a partition above that mean, so the tap to
-  register share is 280 + 30 = 310 ps, and the trunk has the 340 ps that the
-  650 ps total leaves. The first split (320 and 300 ps) added up to 620 ps
-  and left the partitions 20 ps of spread.
+  register share was first set at 280 + 30 = 310 ps, and the trunk had the
+  340 ps that the 650 ps total leaves. The first split (320 and 300 ps) added
+  up to 620 ps and left the partitions 20 ps of spread.
+* The split is re-derived from the signed-off partitions. Timed flat with the
+  top of top-101, the deepest register of lane-30 and table-27 stands
+  325.3 ps below its tap at SS (a lane's registers 290 to 325 ps, against the
+  280 ps mean that their own runs aim at). The partitions are built and
+  signed off, so their share is that depth rounded up, 326 ps, and the trunk
+  has the 324 ps that the 650 ps total leaves; top-101's taps come at 309.2
+  to 321.4 ps.
+* A root of the top stands on the trunk, and its registers reach the
+  partitions' mean arrival through the delay chain below it (below), so a
+  root that leaves the trunk early carries a long chain: the decoder's early
+  root on the west arm had 354.5 ps below it in top-101. Such a root is held
+  to what the total leaves after its own arrival, 650 ps less that arrival,
+  and not to the partitions' share.
 * The trunk runs on M6 and M7 in wires 0.16 um wide at twice the least
   spacing, with INVx13 repeaters at most 150 um apart. A trunk of 0.288 um
   came 60 to 75 ps slower on the same repeaters (top-25 and top-26). The nets

@@ -10,7 +10,8 @@ CORNERS = ["SS", "TT", "FF"]
 SESSIONS = ["func_SS", "shift_SS", "func_FF", "shift_FF"]
 DIRECTIONS = ["to_top", "from_top", "to_table", "from_table"]
 SKEW_LIMIT_NAMES = ["skew overall"] + [f"skew in {name}" for name in PARTITIONS] + ["skew in top"]
-INSERTION_NAMES = ["tap spread", "insertion, pin to tap", "insertion, tap or root to register",
+INSERTION_NAMES = ["tap spread", "insertion, pin to tap", "insertion, tap to register",
+                   "insertion, root to register",
                    "insertion, pin to register"]
 
 
@@ -212,7 +213,8 @@ def write(args, clock, flat, branches):
         lines += table(["group", "registers", "pin to start", "start to register", "pin to register"], body)
     body = [[name] + [ps(clock[corner]["figures"][name][0]) for corner in CORNERS] +
             [limit_text(clock["SS"]["figures"][name])] for name in INSERTION_NAMES[1:]]
-    lines += ["The largest of each, against the plan's split:", ""]
+    lines += ["The largest of each, against the plan's split below a tap and, below a root of the top, "
+              "against the total insertion less that root's own arrival:", ""]
     lines += table(["figure", "SS (ps)", "TT (ps)", "FF (ps)", "limit at SS"], body)
 
     # SKEW

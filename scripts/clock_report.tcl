@@ -4,6 +4,10 @@
 # from the arrival at the clock port, and the script exits with 1 when a
 # limit is missed or a figure can't be read. A partition's registers count
 # below its tap, the top's below the root of the tree that they hang on.
+# Below a tap the plan's split holds (tap_to_register). A root of the top
+# stands on the trunk, and its registers are brought to the partitions' mean
+# arrival by a chain below it, so the root keeps what the total insertion
+# leaves after its own arrival: insertion less the root's arrival.
 set failures {}
 proc fail {text} {
   global failures
@@ -172,6 +176,8 @@ foreach level $levels {
   dict set middles $level 0
 }
 set deepest_below_tap ""
+set deepest_below_root ""
+set root_budget_used ""
 set deepest_from_port ""
 set unread 0
 set untapped 0
@@ -218,7 +224,14 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set below [expr {$value - $start}]
-  if {$deepest_below_tap eq "" || $below > $deepest_below_tap} {
+  if {$level eq "top"} {
+    # The root whose registers leave the least of the total after its own
+    # arrival: start plus depth is largest.
+    if {$root_budget_used eq "" || $value > $root_budget_used} {
+      set root_budget_used $value
+      set deepest_below_root [list $below $start $group]
+    }
+  } elseif {$deepest_below_tap eq "" || $below > $deepest_below_tap} {
     set deepest_below_tap $below
   }
 
@@ -269,7 +282,17 @@ if {[llength $tap_values] == [llength $partitions] && [llength $tap_values] > 0}
 }
 judge "tap spread" $spread [limit tap_spread]
 judge "insertion, pin to tap" $pin_to_tap [limit pin_to_tap]
-judge "insertion, tap or root to register" $deepest_below_tap [limit tap_to_register]
+judge "insertion, tap to register" $deepest_below_tap [limit tap_to_register]
+set root_depth ""
+set root_limit ""
+if {$deepest_below_root ne ""} {
+  lassign $deepest_below_root root_depth root_start root_name
+  line [format "deepest root of the top: %s at %.1f ps" $root_name $root_start]
+  if {[limit insertion] ne ""} {
+    set root_limit [format %.1f [expr {[limit insertion] - $root_start}]]
+  }
+}
+judge "insertion, root to register" $root_depth $root_limit
 judge "insertion, pin to register" $deepest_from_port [limit insertion]
 
 set all_early [lsearch -all -inline -not -exact [dict values $earliest] ""]

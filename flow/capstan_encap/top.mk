@@ -218,7 +218,7 @@ top-ir: $(TOP_BUILD)/place.def
 # clock_report NETLIST,SPEF,REPORT,LOG times the clock flat at SS, with the
 # partitions' routed netlists and parasitics in place of their views, and
 # fails on a missed limit or a figure that can't be read.
-CLOCK_LIMITS := tap_spread 15 pin_to_tap 340 tap_to_register 310 insertion 650 skew 120 level_skew 60
+CLOCK_LIMITS := tap_spread 15 pin_to_tap 324 tap_to_register 326 insertion 650 skew 120 level_skew 60
 CLOCK_PARTITION_SPEFS := $(foreach lane,0 1 2 3,u_lane$(lane) build/encap_lane/views/encap_lane.spef) \
   u_table build/tunnel_table/views/tunnel_table.spef
 clock_report = CLOCK_LIBS='$(call cell_libs,SS)' CLOCK_TOP=capstan_encap CLOCK_PORT=clk CLOCK_ROOT_PATTERN='clock_root_*' CLOCK_CORNER=SS CLOCK_MODE=func \

@@ -31,13 +31,20 @@ open(f"{out}/late.v", "w").write(text[:start] + leaf.group(1).strip() + text[end
 PYTHON
 [ $? -eq 0 ] || exit 1
 
+# short: the final netlist against a total insertion of 640 ps, which leaves
+# the latest root of the top less than its registers take below it.
+cp $netlist $out/short.v
+limits="tap_spread 15 pin_to_tap 324 tap_to_register 326 insertion 640 skew 120 level_skew 60"
+
 passed=0
 failed=0
-for case in cut:"can't be read|no clock arrival" late:"tap spread .* over the limit"; do
+for case in cut:"can't be read|no clock arrival" late:"tap spread .* over the limit" short:"root to register .* over the limit"; do
   name=${case%%:*}
   expected=${case#*:}
+  extra=()
+  [ $name = short ] && extra=(CLOCK_LIMITS="$limits")
   make --no-print-directory -s clock-report-case CLOCK_CASE_NETLIST=$out/$name.v \
-    CLOCK_CASE_REPORT=$out/$name.txt CLOCK_CASE_LOG=$out/$name.log > /dev/null 2>&1
+    CLOCK_CASE_REPORT=$out/$name.txt CLOCK_CASE_LOG=$out/$name.log "${extra[@]}" > /dev/null 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -Eq "^FAIL .*($expected)" $out/$name.log; then
     echo "PASS $name: $(grep -E "^FAIL .*($expected)" $out/$name.log | head -1)"
