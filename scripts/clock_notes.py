@@ -213,8 +213,8 @@ def write(args, clock, flat, branches):
         lines += table(["group", "registers", "pin to start", "start to register", "pin to register"], body)
     body = [[name] + [ps(clock[corner]["figures"][name][0]) for corner in CORNERS] +
             [limit_text(clock["SS"]["figures"][name])] for name in INSERTION_NAMES[1:]]
-    lines += ["The largest of each, against the plan's split below a tap and, below a root of the top, "
-              "against the total insertion less that root's own arrival:", ""]
+    lines += para("The largest of each, against the plan's split below a tap and, below a root of the top, "
+                  "against the total insertion less that root's own arrival:")
     lines += table(["figure", "SS (ps)", "TT (ps)", "FF (ps)", "limit at SS"], body)
 
     # SKEW
@@ -293,7 +293,9 @@ def write(args, clock, flat, branches):
 
 def limit_text(figure):
     value, limit, verdict = figure
-    return "--" if limit is None else f"{limit:.0f} ps, {verdict}"
+    if limit is None:
+        return "--"
+    return f"{limit:.0f} ps, {verdict}" if limit == round(limit) else f"{limit:.1f} ps, {verdict}"
 
 
 def verdict_line(corner, names):
