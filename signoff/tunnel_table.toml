@@ -31,9 +31,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched by location after global placement"
 
-# The lanes ignore action bits 119:99, so only the table's own pins show their correction
-[[extra_bench]]
-top = "table_tb"
-files = ["model/encap_model_pkg.sv", "tb/bench_pkg.sv", "tb/table_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1"]
+# The table's bench (design.json) drives the table's own ports. The lanes
+# ignore action bits 119:99, so only the table's pins show their correction;
+# the top's bench runs the table in place at the top's level.
