@@ -76,12 +76,23 @@ module tunnel_table
   end
 
   // The row address gives a write priority, so a lookup in the write cycle
-  // would read the wrong row of its bank. Only the check reads reset_seen,
-  // which waits for the first reset.
-  logic reset_seen = 1'b0;
+  // would read the wrong row of its bank. Only the check reads reset_low and
+  // reset_seen. The check waits for the first reset to last RESET_ARM cycles
+  // in a row: before that the table's reset register and the top's two ahead
+  // of it may hold any value, and three cycles of a low reset_n from that
+  // start are no reset (a gate-level run from a random start, seed 1, fired
+  // the check in the fourth cycle, before the real reset had reached it).
+  localparam int RESET_ARM = 4;
+  logic [2:0] reset_low = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 3'(RESET_ARM)) begin
+      reset_low <= reset_low + 1'b1;
+    end
+    if (reset_low == 3'(RESET_ARM)) begin
       reset_seen <= 1'b1;
     end
     if (reset_seen && write_valid) begin
