@@ -772,6 +772,13 @@ Clock tree and trunk
   stood 17 ps after the top's mean at FF; the spread of the top's registers
   went from 10.5 and 8.3 ps (SS, FF) in top-84 to 6.5 ps at both in top-98
   (same record).
+* a3c3056. The split of the insertion is re-derived from the signed-off
+  partitions: 326 ps from a tap to a partition's registers (the deepest of
+  lane-30 and table-27, 325.3 ps, timed flat with top-101) and 324 ps from
+  the pin to the taps; a root of the top is held to 650 ps less its own
+  arrival. The first split (340 and 310 ps) had put the decoder's early
+  root, whose chain brings its registers to the partitions' mean, 44.5 ps
+  over (Clock, above).
 
 Power grid
 ~~~~~~~~~~

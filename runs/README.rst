@@ -200,6 +200,11 @@ top-101     top           sign-off    -52.8   -37610  -61.8    --        --   9,
 lane-31     encap_lane    whole run   +1.4    0       +6.3     --        ok   11,551  66,480
 table-28    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
 top-99      top           whole run   -45.4   -45160  -60.6    --        ok   10,076  71,508
+top-102     top           final       -52.0   -1.5e5  -59.4    --        0    10,351  75,937
+top-103     top           final       -134.4  -3691   +0.2     --        0    --      67,814
+lane-32     encap_lane    whole run   +1.4    0       +6.3     --        ok   11,551  66,480
+table-29    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-104     top           whole run   -52.8   -37610  -61.8    --        ok   9,994   69,991
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -282,6 +287,15 @@ Records
   table-27 and top-98), and ci-16 is the CI dry run of commit e93da40
   (top-101) on a clean clone: exit 0 in 1,217 s. ci-17, that of commit
   6cba794, exited 0 in 923 s, and its top equals top-101 figure for figure.
+* ``make_signoff.rst`` holds signoff-3, ``make signoff`` on a fresh clone
+  of commit f4ce0d9 (lane-32, table-29 and top-104, equal to lane-30,
+  table-27 and top-101); top-104's gate-level check failed from one random
+  start, on an assertion armed before the first reset (commit 219bdb0).
+* ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
+  extraction against the flow's on one database, trial top-102 (a trunk of
+  0.032 um wire), a flat-timing choice of LVT twins (no run row: flat
+  sessions only) and trial top-103 (the egress control RTL on main, commit
+  ab4aa97; not kept). Neither trial was kept.
 * handoff-3 is ``make handoff`` on top-98: every view builds and passes its
   checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
   TT and FF); the model's minimum period is 745.1 ps at SS. handoff-4 is

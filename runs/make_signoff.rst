@@ -6,6 +6,80 @@ build folder and an empty home directory. It builds every level from
 synthesis to GDS, runs the sign-off command whole on each level in turn, then
 the project's own checks.
 
+Signoff-3
+---------
+
+Run signoff-3 is ``make signoff SIGNOFF_JOBS=8`` on commit f4ce0d9, whose
+layouts are those of commit 18059a3: the partitions' clock pins on the ends
+of the trunk's branches (top-101). It took 7,637 s (2 h 7 min) and exited
+with 2. Its layouts lane-32, table-29 and top-104 equal lane-30, table-27
+and top-101 figure for figure. This is the third whole attempt::
+
+    SIGNOFF PASS encap_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tunnel_table: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL capstan_encap (not signed off): 26 passed; failed: gatesim; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's slack items, from its log::
+
+    fail setup/func/SS: -0.05275 ns (at least 0), u_table/rsp_action[61] to u_lane0/tbl_rsp_action[61];
+         4230 of 32350 endpoints miss, by 37.61 ns in all
+    fail hold/func/TT: -0.031747 ns, u_cfg_decoder.request_data[20]/QN to g_ingress[1].g_data.u_skid.spare_data[16]/SI; 2763 miss
+    fail hold/func/FF: -0.061771 ns, same path; 6873 of 32350 endpoints miss, by 142.2 ns in all
+    (shift mode alike; SS hold passes)
+
+The top's gate-level check failed on its final netlist, from random start 1
+only (starts 2 and 3 and all ones passed), in all twelve runs::
+
+    fail final/test=config: fails from seed1: %Error: tunnel_table.sv:89: Assertion failed in
+         capstan_tb.dut.u_u_table: table write met a lookup in the same SRAM cycle
+
+The check fired 3 ns into the run, in the fourth cycle, before the bench's
+reset had reached the table: the table's reset register had started low by
+chance, which armed the check, and the top's reset and write registers had
+started high. A debug build of the same netlist with a monitor repeated it
+from random start 23 of 40. Commit 219bdb0 arms the check after four cycles
+of reset in a row (the netlist does not change); the same build then passes
+from random starts 23 and 41 to 70, and the check still fails the top's
+bench when the table write skips one of its stages. That commit has had no
+whole run of the top's gate-level check.
+
+===================  ============  ============  ==============
+figure               encap_lane    tunnel_table  capstan_encap
+===================  ============  ============  ==============
+setup at SS          +1.4 ps       +4.6 ps       -52.8 ps
+hold, worst corner   +6.3 ps       +8.1 ps       -61.8 ps (FF)
+drop, worse rail     0.50%         0.62%         1.21%
+power (TT, bench)    95.8 mW       159.5 mW      591.7 mW
+cell area            11,551 um2    1,415 um2     9,994 um2
+===================  ============  ============  ==============
+
+The top's drc, ir, lvs, clocks, crossings, mutants and levels passed.
+
+======================  =========  ============================================
+own check               result     figures
+======================  =========  ============================================
+verify                  pass       four-state run, equivalence of each level's
+                                   final netlist, scan shift of 93, 6 and 438
+                                   chains
+floorplan-check         pass       as in signoff-2
+targets                 fail       lane and table pass; top's hold cells 13.27%
+                                   (under 7%), its keep-out, SLVT, channels and
+                                   drop pass
+flat-timing             fail       setup at SS -29.4 ps (64 top ends: egr_data
+                                   from the egress select registers and
+                                   egr_ready); hold and every cross-partition
+                                   group pass
+clock-report            fail       tap or root to register 354.5 ps against
+                                   the first split's 310 ps; insertion 648.7 ps,
+                                   tap spread 12.2 ps and skew pass
+======================  =========  ============================================
+
+After this run, commit a3c3056 re-derives the plan's split from the signed-off
+partitions (pin to tap 324 ps, tap to register 326 ps, a root of the top
+held to 650 ps less its own arrival), and the clock report of the same
+layouts meets every limit (``make clock-report`` in the same clone on
+commit 219bdb0). The remaining misses are those of the pending list.
+
 Signoff-2
 ---------
 

@@ -288,3 +288,21 @@ the new bench, at entries 366, 344 and 452.
 
 Not checked here: the release bars, the other draws, and a write presented
 while ``rst_n`` is already low.
+
+The table's own bench as its sign-off bench
+-------------------------------------------
+
+Since commit ab4aa97 the table's own bench (``tb/table_tb.sv``) is the
+bench of ``designs/tunnel_table.json``, in place of the top's bench with
+the table in place. A release counts the main bench alone, and the top's
+bench cannot see action bits 119:99 through the lanes. Runs on the layouts
+of table-27, each with ``--out`` of its own:
+
+* ``--only bench,mutants``: bench passes; 30 of 30 over all modules
+  (100%), 19 of 20 in control logic (95%), survivor 93 (``write_valid``
+  not reset) as before.
+* ``--only coverage,gatesim,power``: all pass; power 165.38 mW with the
+  table bench's workload, against 159.51 mW with the top's.
+
+The top's bench still runs the table in place in the top's sign-off
+(``levels`` and the top's own checks).

@@ -2,18 +2,18 @@ name,figure,value
 capstan_encap,bench_lane_mpps,337.84
 capstan_encap,bench_traffic_end_ns,3695.6
 capstan_encap,bench_traffic_start_ns,735.6
-capstan_encap,cell_area_um2,10075.5
+capstan_encap,cell_area_um2,9993.54
 capstan_encap,core_area_um2,240383
 capstan_encap,die_area_um2,242514
 capstan_encap,excepted_endpoints,876
 capstan_encap,exceptions,4
-capstan_encap,hold_slack_ns,-0.060647
+capstan_encap,hold_slack_ns,-0.061771
 capstan_encap,period_ns,0.74
-capstan_encap,power_mw,592.212
-capstan_encap,setup_slack_ns,-0.045432
+capstan_encap,power_mw,591.741
+capstan_encap,setup_slack_ns,-0.05275
 capstan_encap,synth_cells,36413
 capstan_encap,timed_endpoints,70208
-capstan_encap,wire_length_um,956416
+capstan_encap,wire_length_um,955735
 encap_lane,bench_lane_mpps,337.84
 encap_lane,bench_traffic_end_ns,3695.6
 encap_lane,bench_traffic_start_ns,735.6
@@ -29,9 +29,6 @@ encap_lane,setup_slack_ns,0.001447
 encap_lane,synth_cells,52153
 encap_lane,timed_endpoints,79490
 encap_lane,wire_length_um,808248
-tunnel_table,bench_lane_mpps,337.84
-tunnel_table,bench_traffic_end_ns,3695.6
-tunnel_table,bench_traffic_start_ns,735.6
 tunnel_table,cell_area_um2,1414.86
 tunnel_table,core_area_um2,39129.8
 tunnel_table,die_area_um2,40124.7
@@ -39,7 +36,7 @@ tunnel_table,excepted_endpoints,0
 tunnel_table,exceptions,2
 tunnel_table,hold_slack_ns,0.008108
 tunnel_table,period_ns,0.74
-tunnel_table,power_mw,159.509
+tunnel_table,power_mw,165.382
 tunnel_table,setup_slack_ns,0.004617
 tunnel_table,synth_cells,5666
 tunnel_table,timed_endpoints,10254
