@@ -291,6 +291,8 @@ Records
   of commit f4ce0d9 (lane-32, table-29 and top-104, equal to lane-30,
   table-27 and top-101); top-104's gate-level check failed from one random
   start, on an assertion armed before the first reset (commit 219bdb0).
+* ci-18 is the CI dry run of commit 4306ceb on a clean clone: exit 0 in
+  1,135 s; its clock report meets every limit.
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat

@@ -80,6 +80,36 @@ held to 650 ps less its own arrival), and the clock report of the same
 layouts meets every limit (``make clock-report`` in the same clone on
 commit 219bdb0). The remaining misses are those of the pending list.
 
+Release bars after signoff-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, brought to commit 219bdb0 (the table's own bench as its
+sign-off bench, and its write-slot check armed after four cycles of reset),
+the table was built again (synthesis gave the same netlist, so no later
+stage ran) and the sign-off command ran one level at a time:
+
+* ``tunnel_table`` whole run with ``--record`` (table-30): ``SIGNOFF PASS
+  tunnel_table: 26 passed``. Its figures are those of
+  ``runs/signoff.csv``. A release run before the record had failed on
+  ``record`` alone: the new bench prints no traffic figures and its power
+  is 165.38 mW against 159.51 mW recorded.
+* ``tunnel_table --release``: ``SIGNOFF PASS tunnel_table: 27 passed``,
+  mutants 30 of 30 over all modules.
+* ``capstan_encap --release`` (5,683 s)::
+
+      FAIL  slack        31 of 36 items passed    (as in signoff-3)
+      PASS  gatesim      24 of 24 items passed
+      FAIL  levels       1 of 2 items passed
+              fail encap_lane: .../encap_lane/report.json says PASS, but changed since: rtl/tunnel_table.sv
+      PASS  record       17 of 17 items passed
+      SIGNOFF FAIL capstan_encap (not signed off): 27 passed; failed: slack, levels
+
+  The lane's bench is the top's, which simulates the table's RTL, so the
+  lane's run of signoff-3 no longer counts for ``levels``.
+* ``encap_lane --release``, run after the top's (2,082 s): ``SIGNOFF PASS
+  encap_lane: 27 passed``, every release bar met. The top has had no run
+  since, so no run shows its ``levels`` passing on 219bdb0.
+
 Signoff-2
 ---------
 
