@@ -177,9 +177,10 @@ Shift protocol:
 
 1. Hold ``scan_en`` high and run ``clk`` at 200 MHz (5 ns). ``scan_en`` also
    holds every clock gate open.
-2. Shift 233 cycles to load every chain, since all chains shift at once.
-   ``scan_in`` may change from the reference arrival on and must be stable
-   2.5 ns later. ``scan_out`` is valid 2.5 ns before the next edge.
+2. Shift 240 cycles, the length of the longest chain, to load every chain,
+   since all chains shift at once. ``scan_in`` may change from the reference
+   arrival on and must be stable 2.5 ns later. ``scan_out`` is valid 2.5 ns
+   before the next edge.
 3. Bring ``scan_en`` low for the capture cycles and high again to unload. It
    must change at least one shift period before the next clock edge, since
    sign-off times it as constant in each mode.
