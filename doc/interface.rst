@@ -184,8 +184,8 @@ kind  tunnel              fields written
 1     VXLAN over UDP      UDP source port at T, UDP length ``new_len - T`` at
                           T + 4, VNI (24 bits) at T + 12
 2     GRE with key        key bits 31:0 at T + 4
-3     MPLS over UDP       UDP source port at T, UDP length at T + 4,
-                          label 0 at T + 8, label 1 at T + 12
+3     MPLS over UDP       UDP source port at T, UDP length ``new_len - T`` at
+                          T + 4, label 0 at T + 8, label 1 at T + 12
 4     MPLS over GRE       label 0 at T + 4, label 1 at T + 8
 5     MPLS over Ethernet  label 0 at T, label 1 at T + 4
 6, 7  reserved            nothing
@@ -245,7 +245,9 @@ opcode  operation                   address                   data
 ======  ==========================  ========================  =====================
 
 A write reply returns the request's data, a read reply the counter in bits
-47:0 and zero above.
+47:0 and zero above. A reply with a non-zero status carries zero as data for
+opcode 3 and the request's data otherwise. In the reply to a short request,
+the fields that its keep does not mark are undefined.
 
 ======  ==================  ===================================================
 status  name                cause
@@ -257,20 +259,21 @@ status  name                cause
 4       bad address         an address outside the table above
 ======  ==================  ===================================================
 
-A request with a non-zero status changes nothing. The reply leaves on lane
-0's egress between two data packets, never inside one, and the order of
-replies against lane 0's data packets is free. Replies leave in the order of
-their requests.
+Where several causes hold, the status is any one of them. A request with a
+non-zero status changes nothing. The reply leaves on lane 0's egress between
+two data packets, never inside one, and the order of replies against lane 0's
+data packets is free. Replies leave in the order of their requests.
 
 Writes
 ------
 
 The decoder issues writes at least 8 cycles apart, and holds lane 0's ingress
-while a write waits. A write takes effect before its reply is sent.
+while a write waits. A write takes effect before its reply is sent. Writes
+take effect in the order of their requests.
 
-* A data packet accepted on any lane after the reply to a write has left
-  lane 0 sees the new word. One accepted before that may see the old or the
-  new word.
+* A data packet accepted on any lane at or after the edge at which lane 0's
+  egress transfers the reply to a write sees the new word. One accepted
+  before that edge may see the old or the new word.
 * A table write is broadcast to all four read replicas in one cycle, so no
   lookup ever sees a mix of two entries.
 * A template is six words, written one at a time. A packet that reads a
@@ -307,17 +310,26 @@ counter  counts                                  lanes
 
 Configuration packets count in lane 0's counters 0 and 1, and replies in its
 counters 2 and 3. Any other counter address gets status 4. Counter 9 is a
-status, not a count, and is 1 after reset.
+status, not a count, and is 1 after reset. A read of counter 7 counts its own
+request. Every data packet is looked up, a dropped one too, and counts in
+counter 5 or 6 when its lookup's status is 1 or 2.
 
-Counters 0 to 3 count transfers at the top's pins. Each pin goes into a
-register as it is, the keep bits are gated by the registered transfer a
-stage later, and the byte sum takes three stages in all. The counter bank
-registers the sum once more, so a transfer is counted at the fourth edge
-after the edge that makes it. All four counters of every lane have this
-latency. A read includes every transfer up to the edge that accepts the
-request's first beat, so a one-beat request counts itself in lane 0's
-counters 0 and 1, and it may include later ones. Its own reply is not
-counted in the value it returns.
+Counters 0 to 3 count transfers at the top's pins, and counters 0 and 2 count
+a packet at its last beat. Each pin goes into a register as it is, the keep
+bits are gated by the registered transfer a stage later, and the byte sum
+takes three stages in all. The counter bank registers the sum once more, so a
+transfer is counted at the fourth edge after the edge that makes it. All four
+counters of every lane have this latency. A read includes every transfer up to
+the edge that accepts the request's first beat, so a one-beat request counts
+itself in lane 0's counters 0 and 1, and it may include later ones. Its own
+reply is not counted in the value it returns.
+
+Counters 4 to 8 count inside the block. A read includes every lookup and drop
+of a packet that left, or of a dropped packet followed by one of its lane that
+left, at least 64 cycles before the edge that accepts the read's first beat,
+and every request and error whose reply left by then. It includes nothing
+accepted after the read's reply, and after 64 idle cycles these counters are
+exact.
 
 Table words and SEC-DED
 -----------------------
