@@ -374,6 +374,8 @@ after it that samples it high.
 * Counters clear, table and templates keep their contents, and a
   configuration packet in flight gets no reply. Contents are undefined after
   power-up.
+* A write cut by a reset lands whole or not at all, alike in every lane and
+  replica, and changes nothing else.
 
 Throughput and latency
 ----------------------

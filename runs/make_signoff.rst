@@ -277,8 +277,9 @@ reports of signoff-1 stay):
   release run counts the top's bench alone. The table's own bench catches
   all five at the same draw (``runs/mutants_coverage.rst``). The control
   draw caught 19 of 20; its survivor is ``reset_n`` stuck at 1 in the
-  table's write-valid register, which a write cut by a reset shows only if
-  the interface specification says what such a write does, and it does not.
+  table's write-valid register, which changes only whether a write cut by a
+  reset lands. The interface specification (Reset) lets such a write land
+  whole or not at all, so no bench written from it can catch the survivor.
 * ``encap_lane``: ``SIGNOFF PASS encap_lane: 27 passed`` (1,898 s), every
   release bar met.
 

@@ -265,8 +265,8 @@ We still tightened the table bench in two places:
 
 The RTL loses the write sampled at A and completes the two earlier ones
 ("2 landed and 1 lost"). Mutant 93 completes all three ("3 landed and 0
-lost" in its run), which the specification allows, so it survives until the
-specification states the outcome of a write cut by reset.
+lost" in its run), which the specification allows (Reset: a write cut by a
+reset lands whole or not at all), so it survives.
 
 =============  ===========  =========  ==============================
 run            all          control    table bench
