@@ -29,8 +29,8 @@ at both edges. The chip may rely on the following.
 * A packet that finds its lane empty, with ``egr_ready`` high, leaves at most
   22 cycles after its first beat is accepted.
 * Packets leave a lane in the order that they entered, less the dropped ones.
-* Configuration replies are 64-byte frames with EtherType 0x88B5 that leave on
-  lane 0's egress between data packets. The MAC side must pass them to the
+* Configuration replies are 64-byte packets with EtherType 0x88B5 that leave
+  on lane 0's egress between data packets. The MAC side must pass them to the
   switch's control path.
 
 Clock

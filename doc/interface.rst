@@ -22,6 +22,8 @@ Conventions
   order, so a 16-bit field at offset ``p`` has its upper byte at ``p``.
 * A transfer takes place at an edge where both ``valid`` and ``ready`` are
   high.
+* Packets carry no FCS, which the MAC appends, so a frame on the wire is its
+  packet plus 4 bytes.
 
 Stream rules
 ------------
@@ -382,9 +384,9 @@ Throughput and latency
 
 A lane moves one beat per cycle in each direction with no idle cycle between
 packets while its input keeps up, which is 691 Gb/s at the required 1.35 GHz.
-A 144-byte frame with a 74-byte push leaves in 4 beats, so a lane carries
-337.5 Mpps at 1.35 GHz (337.8 at 740 ps) against the 304.9 Mpps of 400GbE
-line rate at that size.
+A 144-byte frame (a 140-byte packet) with a 74-byte push leaves in 4 beats,
+so a lane carries 337.5 Mpps at 1.35 GHz (337.8 at 740 ps) against the
+304.9 Mpps of 400GbE line rate at that size.
 
 Latency is counted from the edge that accepts a packet's first beat at
 ``ing_*`` to the edge that transfers it at ``egr_*``. For a packet that finds

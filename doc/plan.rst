@@ -120,18 +120,21 @@ Throughput
 
 A lane moves one 64-byte beat per cycle in each direction, 512 bits x
 1.35 GHz = 691.2 Gb/s, with no idle cycle between packets. The reference case
-is a 144-byte frame with a 74-byte IPv6 VXLAN push and no pop.
+is a 144-byte frame with a 74-byte IPv6 VXLAN push and no pop. Its packet at
+the ports is 140 bytes, because the MAC appends the 4-byte FCS.
 
-* Ingress takes ceil(144 / 64) = 3 beats and egress ceil(218 / 64) = 4 beats,
+* Ingress takes ceil(140 / 64) = 3 beats and egress ceil(214 / 64) = 4 beats,
   so egress sets the rate: 1,350 MHz / 4 = 337.5 Mpps.
 * 400GbE line rate at 144 bytes, with 20 bytes of preamble and gap, is
   400 Gb/s / ((144 + 20) x 8 bit) = 304.9 Mpps. The margin is 10.7%.
-* Above 144 bytes the margin is smallest at 183 bytes, the first frame that
-  needs 5 egress beats: 270.0 Mpps against 400 / (203 x 8) = 246.3 Mpps
-  (9.6%).
+* Frames of up to 186 bytes leave in 4 beats, so from 144 bytes up the margin
+  is smallest at 144. The first frame that needs 5 egress beats is 187 bytes
+  (a 183-byte packet, 257 bytes out): 270.0 Mpps against
+  400 / (207 x 8) = 241.5 Mpps (11.8%).
 
-The workload run measures the slowest lane's rate (figure ``lane_mpps``)
-against the goal of at least 304.88 Mpps. Result: to be measured.
+The workload run sends 144-byte packets, which take the same 3 and 4 beats,
+and measures the slowest lane's rate (figure ``lane_mpps``) against the goal
+of at least 304.88 Mpps. Result: to be measured.
 
 Table round trip
 ----------------
@@ -652,7 +655,7 @@ before the RTL. The top-level testbench, written from the specification alone,
 checks every egress beat against the model and each packet's latency at the
 pins. Partitions are tested where they stand, by the top's bench.
 
-* Bench runs: the workload (back-to-back 144-byte frames with a 74-byte IPv6
+* Bench runs: the workload (back-to-back 144-byte packets with a 74-byte IPv6
   VXLAN push on every lane), random ``ing_valid`` and ``egr_ready`` patterns,
   back-to-back one-beat packets, pops of 64 to 96 bytes with ingress gaps of 0
   to 8 cycles, back-to-back configuration packets under full traffic,
