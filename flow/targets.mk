@@ -26,22 +26,23 @@ targets-lane: build/encap_lane/final.def
 targets-table: build/tunnel_table/final.def
 	@$(call targets_check,tunnel_table,$<,flow/tunnel_table/config.mk,,build/tunnel_table/final_)
 
-targets-top: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def $(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ir.log
-	@$(call targets_check,capstan_encap,$<,flow/capstan_encap/config.mk,$(TARGETS_TOP_LEFS),$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_)
+targets-top: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def $(TOP_BUILD)/$(TARGETS_TOP_STAGE)_drop_ir.log
+	@$(call targets_check,capstan_encap,$<,flow/capstan_encap/config.mk,$(TARGETS_TOP_LEFS),$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_drop_)
 
 # SUPPLY DROP OF THE TOP
-# The partitions draw the power of their own routed estimates.
-$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ir.log: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def build/encap_lane/final.def \
-    build/tunnel_table/final.def scripts/top_drop.tcl
-	LAYOUT_DB=$(TOP_BUILD)/$(TARGETS_TOP_STAGE).odb LAYOUT_SDC=constraints/capstan_encap.sdc \
+# The partitions draw the power of their own routed estimates. The files are
+# kept apart from the flow's own estimate of the stage (STAGE_ir.log), in which
+# the partitions draw nothing.
+$(TOP_BUILD)/%_drop_ir.log: $(TOP_BUILD)/%.def build/encap_lane/final.def build/tunnel_table/final.def scripts/top_drop.tcl
+	LAYOUT_DB=$(TOP_BUILD)/$*.odb LAYOUT_SDC=constraints/capstan_encap.sdc \
 	  LAYOUT_LIBS='$(call cell_libs,TT) $(TOP_VIEWS)/encap_lane_typical.lib $(TOP_VIEWS)/tunnel_table_typical.lib' \
-	  LAYOUT_REPORTS=$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_REPORTS=$(TOP_BUILD)/$*_drop_ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARTITION_LOGS='encap_lane build/encap_lane/final_ir.log tunnel_table build/tunnel_table/final_ir.log' \
 	  $(call layout_script,scripts/top_drop.tcl,$@) || { mv $@ $@.failed; exit 1; }
 	@grep -h "Percentage drop" $@
 
 # Each fault of tests/cases/targets_faults.sh must fail its target.
-targets-faults: build/encap_lane/final.def $(TOP_BUILD)/place.def $(TOP_BUILD)/place_ir.log
+targets-faults: build/encap_lane/final.def $(TOP_BUILD)/place.def $(TOP_BUILD)/place_drop_ir.log
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEFS='$(TARGETS_TOP_LEFS)' tests/cases/targets_faults.sh
 
 # FLAT TIMING

@@ -68,7 +68,7 @@ expect no_layout none 2 $out/missing.def "" flow/encap_lane/config.mk $lane_drop
 
 # TOP
 if fault keepout keepout $top_def "$TOP_LEFS" tests/cases/floorplan_faults.tcl; then
-  expect keepout keepout 1 $out/keepout.def "$TOP_LEFS" flow/capstan_encap/config.mk build/capstan_encap/place_
+  expect keepout keepout 1 $out/keepout.def "$TOP_LEFS" flow/capstan_encap/config.mk build/capstan_encap/place_drop_
 else
   echo "FAIL keepout: the faulty layout was not written (see $out/keepout.make.log)"
   failed=$((failed + 1))
