@@ -18,6 +18,11 @@ rtl_files = $(or $(RTL_$(1)),$(shell python3 -c 'import json, sys; print(" ".joi
 results = build/$(1)/orfs/results/asap7/$(1)/base
 reports = build/$(1)/orfs/reports/asap7/$(1)/base
 
+# check_items CHECK,PART names the file of judged items that one part of an
+# own check writes, for CI to compare with signoff/pending.
+CHECK_ITEMS ?= build/items
+check_items = CHECK_ITEMS=$(CHECK_ITEMS)/$(1)/$(2).tsv
+
 # stamp FILE,INPUTS,SETTINGS rewrites FILE only when the content of the inputs
 # or the settings change, so that make goes by content, not by dates.
 define stamp

@@ -26,7 +26,7 @@ handoff_libs = $(call cell_libs,$(1)) $(TOP_VIEWS)/encap_lane_$(HANDOFF_VIEW_COR
 
 .PHONY: handoff handoff-views handoff-check handoff-gds-check handoff-lef-check handoff-ports-check handoff-timing-check handoff-faults
 handoff: handoff-views
-	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_ITEMS=$(CHECK_ITEMS)/handoff
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -71,6 +71,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # CHECKS
 # Every check runs, and the target fails if any of them failed or could not run.
+# With HANDOFF_ITEMS set, each writes its judged items there.
+handoff_items = $(if $(HANDOFF_ITEMS),CHECK_ITEMS=$(HANDOFF_ITEMS)/$(1).tsv)
+
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; for check in gds lef ports timing; do \
@@ -88,13 +91,13 @@ HANDOFF_CHECK_OUT ?= $(HANDOFF_CHECK)
 
 handoff-gds-check: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_CHECK_OUT)
-	@python3 scripts/check_handoff_gds.py $(HANDOFF_GDS) --top capstan_encap --die $(HANDOFF_DIE) \
+	@$(call handoff_items,gds) python3 scripts/check_handoff_gds.py $(HANDOFF_GDS) --top capstan_encap --die $(HANDOFF_DIE) \
 	  --cells $(HANDOFF_CELLS_capstan_encap) --empty fakeram_256x128 > $(HANDOFF_CHECK_OUT)/gds.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_CHECK_OUT)/gds.log; exit $$status
 
 handoff-lef-check: $(HANDOFF_LEF) $(TOP_BUILD)/final.def
 	@mkdir -p $(HANDOFF_CHECK_OUT)
-	@CHECK_LEF=$(HANDOFF_LEF) CHECK_DEF=$(TOP_BUILD)/final.def CHECK_BLOCK_LEFS='$(HANDOFF_PARTITION_LEFS)' \
+	@$(call handoff_items,lef) CHECK_LEF=$(HANDOFF_LEF) CHECK_DEF=$(TOP_BUILD)/final.def CHECK_BLOCK_LEFS='$(HANDOFF_PARTITION_LEFS)' \
 	  CHECK_KEEPOUT=$(HANDOFF_KEEPOUT) CHECK_PIN_LAYERS='$(HANDOFF_SIGNAL_LAYERS)' CHECK_OBS_LAYERS='$(HANDOFF_OBS_LAYERS)' \
 	  CHECK_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit scripts/check_handoff_lef.tcl > $(HANDOFF_CHECK_OUT)/lef.log 2>&1; \
@@ -118,7 +121,7 @@ HANDOFF_CELLS_tunnel_table := fakeram_256x128=16
 
 handoff-ports-check: $(HANDOFF_CHECK)/rtl_ports.stamp $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_NETLIST_DIR)/$(level).v)
 	@mkdir -p $(HANDOFF_CHECK_OUT)
-	@status=0; $(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_handoff_ports.py \
+	@status=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_items,ports_$(level)) python3 scripts/check_handoff_ports.py \
 	  --rtl-ports $(HANDOFF_CHECK)/$(level)_rtl_ports.txt --netlist $(HANDOFF_NETLIST_DIR)/$(level).v \
 	  --cells $(HANDOFF_CELLS_$(level)) || status=1;) exit $$status
 
@@ -141,7 +144,7 @@ handoff-timing-check: $(HANDOFF_VIEWS)
 	  rm -f $(HANDOFF_CHECK_OUT)/timing_$$corner.log; \
 	  $(MAKE) --no-print-directory handoff-slack HANDOFF_SIDE=flat HANDOFF_CORNER=$$corner && \
 	  $(MAKE) --no-print-directory handoff-slack HANDOFF_SIDE=model HANDOFF_CORNER=$$corner && \
-	  python3 scripts/check_handoff_timing.py --corner $$corner --flat $(HANDOFF_CHECK_OUT)/flat_$$corner.txt \
+	  $(call handoff_items,timing_$$corner) python3 scripts/check_handoff_timing.py --corner $$corner --flat $(HANDOFF_CHECK_OUT)/flat_$$corner.txt \
 	    --model $(HANDOFF_CHECK_OUT)/model_$$corner.txt --tolerance $(HANDOFF_TIMING_TOLERANCE) \
 	    > $(HANDOFF_CHECK_OUT)/timing_$$corner.log 2>&1 \
 	  || { echo "FAIL  timing/$$corner: see $(HANDOFF_CHECK_OUT)"; status=1; }; \

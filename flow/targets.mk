@@ -13,8 +13,8 @@ TARGETS_TOP_LEFS = $(filter %.lef,$(TOP_VIEW_FILES))
 # is the prefix of the drop estimate's log and voltage files.
 targets_check = CHECK_DEF=$(2) CHECK_CONFIG=$(3) CHECK_LEFS='$(4)' PLATFORM_DIR=$(PLATFORM_DIR) \
   openroad -no_init -exit scripts/check_floorplan.tcl > build/$(1)/targets_floorplan.log 2>&1; \
-  TARGETS_DEF=$(2) TARGETS_LEFS='$(4)' TARGETS_FLOORPLAN_LOG=build/$(1)/targets_floorplan.log TARGETS_IR=$(5) \
-  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_targets.tcl > build/$(1)/targets.log 2>&1; \
+  $(call check_items,$@,$@) TARGETS_DEF=$(2) TARGETS_LEFS='$(4)' TARGETS_FLOORPLAN_LOG=build/$(1)/targets_floorplan.log \
+  TARGETS_IR=$(5) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_targets.tcl > build/$(1)/targets.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|check_targets)' build/$(1)/targets.log; exit $$status
 
 targets:
@@ -64,8 +64,9 @@ $(FLAT_BUILD)/capstan_encap_place.v $(FLAT_BUILD)/capstan_encap_place.spef &: $(
 	  FLAT_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,scripts/flat_netlist.tcl,$(FLAT_BUILD)/capstan_encap_place.log)
 
-# flat_session MODE,CORNER,OUT times one mode at one corner into OUT.
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))' FLAT_SDC=constraints/capstan_encap.sdc \
+# flat_session MODE,CORNER,OUT times one mode at one corner into OUT, and
+# writes its items into FLAT_ITEMS when that is set.
+flat_session = $(if $(FLAT_ITEMS),CHECK_ITEMS=$(FLAT_ITEMS)/$(1)_$(2).tsv) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))' FLAT_SDC=constraints/capstan_encap.sdc \
   FLAT_OUT=$(3) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=build/encap_lane/final.v FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_TABLE_NETLIST=build/tunnel_table/final.v FLAT_TABLE_SPEF=$(FLAT_TABLE_SPEF) \
@@ -74,7 +75,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
-	  $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ITEMS=$(CHECK_ITEMS)/flat-timing || status=1; \
 	  grep -E '^(PASS|FAIL|flat_timing)' $(FLAT_OUT)/$$run.log || { echo "FAIL  $$run: no result in $(FLAT_OUT)/$$run.log"; status=1; }; \
 	done; exit $$status
 

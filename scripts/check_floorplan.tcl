@@ -1,15 +1,17 @@
 set failed 0
 set passed 0
 set unchecked 0
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc result {status rule text} {
-  global failed passed unchecked
+  global failed passed unchecked level
   switch $status {
     PASS { incr passed }
     FAIL { incr failed }
     NOT_CHECKED { incr unchecked }
   }
   puts [format "%-12s %-20s %s" [string map {_ " "} $status] $rule $text]
+  check_item $level/$rule [expr {$status eq "NOT_CHECKED" ? "NONE" : $status}]
 }
 
 proc unreadable {text} {
@@ -645,4 +647,5 @@ if {$box eq ""} {
 }
 
 puts "check_floorplan: $level: $passed passed, $failed failed, $unchecked not checked"
+write_check_items
 exit [expr {$failed ? 1 : 0}]

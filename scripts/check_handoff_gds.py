@@ -1,7 +1,10 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
+
+from check_common import Items
 
 
 def main():
@@ -13,6 +16,7 @@ def main():
     parser.add_argument("--empty", default="", help="cells that may stay empty, as the kit gives them no layout")
     args = parser.parse_args()
 
+    items = Items(os.environ.get("CHECK_ITEMS"))
     layout = db.Layout()
     try:
         layout.read(args.gds)
@@ -21,10 +25,11 @@ def main():
         sys.exit(2)
     failed = 0
 
-    def result(status, rule, text):
+    def result(status, rule, text, item=None):
         nonlocal failed
         failed += status == "FAIL"
         print(f"{status:5} {rule:10} {text}")
+        items.add(f"gds/{item or rule}", status)
 
     tops = [cell.name for cell in layout.top_cells()]
     box = layout.cell(args.top).dbbox() if layout.cell(args.top) else None
@@ -43,9 +48,10 @@ def main():
             placed = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index()
                          for _ in range(instance.size()))
         if cell is None or placed != int(count) or cell.is_empty():
-            result("FAIL", "cells", f"{name}: {placed} placements of {count}, {'empty' if cell is None or cell.is_empty() else 'drawn'}")
+            result("FAIL", "cells", f"{name}: {placed} placements of {count}, {'empty' if cell is None or cell.is_empty() else 'drawn'}",
+                   f"cells/{name}")
         else:
-            result("PASS", "cells", f"{name}: {placed} placements, drawn")
+            result("PASS", "cells", f"{name}: {placed} placements, drawn", f"cells/{name}")
 
     allowed = set(filter(None, args.empty.split(",")))
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in allowed)
@@ -55,6 +61,7 @@ def main():
         kept = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
         result("PASS", "empty", f"no empty cell but {', '.join(kept) or 'none'}")
 
+    items.write()
     sys.exit(1 if failed else 0)
 
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit_lefs.tcl
+source [file dirname [info script]]/check_items.tcl
 
 set failed 0
 
@@ -13,6 +14,7 @@ proc result {status rule text} {
     incr failed
   }
   puts [format "%-5s %-16s %s" $status $rule $text]
+  check_item lef/$rule $status
 }
 
 proc box {shape} {
@@ -238,4 +240,5 @@ foreach layer $::env(CHECK_OBS_LAYERS) {
 }
 
 puts "check_handoff_lef: $failed failed"
+write_check_items
 exit [expr {$failed ? 1 : 0}]

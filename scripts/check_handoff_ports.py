@@ -1,8 +1,9 @@
 import argparse
+import os
 import re
 import sys
 
-from check_common import read_lines, unreadable as stop
+from check_common import Items, read_lines, unreadable as stop
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\])?\s*([^;]+);")
 
@@ -66,14 +67,16 @@ def main():
     parser.add_argument("--cells", default="", help="CELL=COUNT,... instances the netlist must hold")
     args = parser.parse_args()
 
+    items = Items(os.environ.get("CHECK_ITEMS"))
     module, expected = rtl_ports(args.rtl_ports)
     modules, found, cells = netlist(args.netlist)
     failed = 0
 
-    def result(status, rule, text):
+    def result(status, rule, text, item=None):
         nonlocal failed
         failed += status == "FAIL"
         print(f"{status:5} {module}/{rule:10} {text}")
+        items.add(f"ports/{module}/{item or rule}", status)
 
     if modules != [module]:
         result("FAIL", "modules", f"{args.netlist} defines {', '.join(modules[:5])}; {module} alone expected")
@@ -97,10 +100,11 @@ def main():
         cell, count = item.split("=")
         seen = cells.get(cell, 0)
         if seen != int(count):
-            result("FAIL", "cells", f"{seen} instances of {cell}, {count} expected")
+            result("FAIL", "cells", f"{seen} instances of {cell}, {count} expected", f"cells/{cell}")
         else:
-            result("PASS", "cells", f"{seen} instances of {cell}")
+            result("PASS", "cells", f"{seen} instances of {cell}", f"cells/{cell}")
 
+    items.write()
     sys.exit(1 if failed else 0)
 
 

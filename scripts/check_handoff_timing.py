@@ -1,7 +1,8 @@
 import argparse
+import os
 import sys
 
-from check_common import read_lines, unreadable as stop
+from check_common import Items, read_lines, unreadable as stop
 
 
 def unreadable(text):
@@ -36,14 +37,23 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     args = parser.parse_args()
 
+    items = Items(os.environ.get("CHECK_ITEMS"))
     flat, flat_period = slacks(args.flat)
     model, model_period = slacks(args.model)
     failed = 0
 
-    def result(status, rule, text):
+    # A figure is the model's largest error in ps. An item with nothing to
+    # compare could not be judged.
+    def result(status, rule, text, error=None, judged=True):
         nonlocal failed
         failed += status == "FAIL"
         print(f"{status:5} {rule + '/' + args.corner:12} {text}")
+        if not judged:
+            items.add(f"timing/{rule}/{args.corner}", "ERROR")
+        elif error is None:
+            items.add(f"timing/{rule}/{args.corner}", status)
+        else:
+            items.add(f"timing/{rule}/{args.corner}", status, f"{abs(error):.1f}", "max", args.tolerance, "ps")
 
     if set(flat) != set(model):
         missing = sorted(set(flat) ^ set(model))
@@ -69,16 +79,19 @@ def main():
             if abs(error) > args.tolerance:
                 faults.append(f"{port} {theirs:+.1f} against {ours:+.1f} ps")
         if timed == 0:
-            result("FAIL", check, "no port timed")
+            result("FAIL", check, "no port timed", judged=False)
         elif faults:
-            result("FAIL", check, f"{len(faults)} of {timed} ports beyond {args.tolerance} ps, such as: {'; '.join(faults[:3])}")
+            one_sided = any(fault.endswith("one side only") for fault in faults)
+            result("FAIL", check, f"{len(faults)} of {timed} ports beyond {args.tolerance} ps, such as: {'; '.join(faults[:3])}",
+                   None if one_sided or worst is None else worst[0])
         else:
             error, port, ours, theirs = worst
-            result("PASS", check, f"{timed} ports within {args.tolerance} ps; worst {port}, model {theirs:+.1f}, flat {ours:+.1f} ps")
+            result("PASS", check, f"{timed} ports within {args.tolerance} ps; worst {port}, model {theirs:+.1f}, flat {ours:+.1f} ps",
+                   error)
 
     error = model_period - flat_period
     status = "PASS" if abs(error) <= args.tolerance else "FAIL"
-    result(status, "period", f"model {model_period:.1f}, flat {flat_period:.1f} ps")
+    result(status, "period", f"model {model_period:.1f}, flat {flat_period:.1f} ps", error)
 
     # A neighbour's clock that comes late takes from the inputs' setup and the
     # outputs' hold, and one that comes early from the inputs' hold and the
@@ -90,12 +103,13 @@ def main():
     late = min(least("input", 1), least("output", 2), key=lambda item: float("inf") if item[0] is None else item[0])
     early = min(least("input", 2), least("output", 1), key=lambda item: float("inf") if item[0] is None else item[0])
     if late[0] is None or early[0] is None:
-        result("FAIL", "window", "no port slack to bound the neighbours' clocks")
+        result("FAIL", "window", "no port slack to bound the neighbours' clocks", judged=False)
     else:
         print(f"INFO  window/{args.corner:5} neighbours' clocks may come {late[0]:+.1f} ps late ({late[1]}) "
               f"and {early[0]:+.1f} ps early ({early[1]}) of the reference arrival, in flat timing")
 
     print(f"check_handoff_timing: {args.corner}: {failed} failed")
+    items.write()
     sys.exit(1 if failed else 0)
 
 

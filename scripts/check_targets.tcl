@@ -1,14 +1,18 @@
 set failed 0
 set passed 0
+source [file join [file dirname [info script]] check_items.tcl]
 
-proc result {status rule text} {
+# result STATUS RULE TEXT ?FIGURE SENSE LIMIT UNIT? prints an ERROR, a rule
+# whose input is missing or unreadable, as a FAIL. CI can't list an ERROR.
+proc result {status rule text args} {
   global failed passed
   if {$status eq "PASS"} {
     incr passed
   } else {
     incr failed
   }
-  puts [format "%-5s %-14s %s" $status $rule $text]
+  puts [format "%-5s %-14s %s" [expr {$status eq "ERROR" ? "FAIL" : $status}] $rule $text]
+  check_item $rule $status {*}$args
 }
 
 proc unreadable {text} {
@@ -88,14 +92,14 @@ puts "check_targets: $level, $::env(TARGETS_DEF)"
 set floorplan [read_text $::env(TARGETS_FLOORPLAN_LOG)]
 if {![regexp -line "^check_floorplan: $level, $::env(TARGETS_DEF)," $floorplan]} {
   foreach rule $floorplan_rules {
-    result FAIL $rule "$::env(TARGETS_FLOORPLAN_LOG) holds no floorplan check of $::env(TARGETS_DEF)"
+    result ERROR $rule "$::env(TARGETS_FLOORPLAN_LOG) holds no floorplan check of $::env(TARGETS_DEF)"
   }
 } else {
   foreach rule $floorplan_rules {
     if {[regexp -line "^(PASS|FAIL)\\s+$rule\\s+(.*)\$" $floorplan -> status text]} {
       result $status $rule $text
     } else {
-      result FAIL $rule "no $rule result in $::env(TARGETS_FLOORPLAN_LOG)"
+      result ERROR $rule "no $rule result in $::env(TARGETS_FLOORPLAN_LOG)"
     }
   }
 }
@@ -135,17 +139,17 @@ foreach inst [$block getInsts] {
   }
 }
 if {$cells == 0} {
-  result FAIL slvt "no standard cells in $::env(TARGETS_DEF)"
-  result FAIL hold_buffers "no standard cells in $::env(TARGETS_DEF)"
+  result ERROR slvt "no standard cells in $::env(TARGETS_DEF)"
+  result ERROR hold_buffers "no standard cells in $::env(TARGETS_DEF)"
 } else {
   set share [expr {100.0 * $slvt / $cells}]
   set text [format "%.1f%% (%d of %d cells), at most %.0f%%" $share $slvt $cells $slvt_limit]
-  result [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] slvt $text
+  result [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] slvt $text [format %.1f $share] max $slvt_limit %
 
   set share [expr {100.0 * $hold_area / $cell_area}]
   set text [format "%.2f%% of cell area (%d cells, %.1f of %.1f um2; hold repair's own cells %.2f%%), under %.0f%%" \
     $share $hold_cells $hold_area $cell_area [expr {100.0 * $repair_area / $cell_area}] $hold_limit]
-  result [expr {$share < $hold_limit ? "PASS" : "FAIL"}] hold_buffers $text
+  result [expr {$share < $hold_limit ? "PASS" : "FAIL"}] hold_buffers $text [format %.2f $share] max $hold_limit %
 }
 
 # STATIC DROP
@@ -153,7 +157,7 @@ if {$cells == 0} {
 # against the supply that its log gives for VDD.
 set log [read_text $::env(TARGETS_IR)ir.log]
 if {![regexp -line {^Supply voltage\s*:\s*([0-9.eE+-]+)\s*V} $log -> supply] || $supply <= 0} {
-  result FAIL ir_drop "no VDD supply voltage in $::env(TARGETS_IR)ir.log"
+  result ERROR ir_drop "no VDD supply voltage in $::env(TARGETS_IR)ir.log"
 } else {
   set drops {}
   set missing {}
@@ -183,13 +187,14 @@ if {![regexp -line {^Supply voltage\s*:\s*([0-9.eE+-]+)\s*V} $log -> supply] || 
     }
   }
   if {[llength $missing]} {
-    result FAIL ir_drop "no voltages in [join $missing {, }]"
+    result ERROR ir_drop "no voltages in [join $missing {, }]"
   } else {
     set worst [tcl::mathfunc::max {*}[dict values $drops]]
     set text [format "VDD %.2f%%, VSS %.2f%% of %.2f V, at most %.1f%% at this level" [dict get $drops vdd] [dict get $drops vss] $supply $drop_share]
-    result [expr {$worst <= $drop_share ? "PASS" : "FAIL"}] ir_drop $text
+    result [expr {$worst <= $drop_share ? "PASS" : "FAIL"}] ir_drop $text [format %.2f $worst] max $drop_share %
   }
 }
 
 puts "check_targets: $level: $passed passed, $failed failed"
+write_check_items
 exit [expr {$failed ? 1 : 0}]

@@ -9,10 +9,18 @@
 # arrival by a chain below it, so the root keeps what the total insertion
 # leaves after its own arrival: insertion less the root's arrival.
 set failures {}
+source [file join [file dirname [info script]] check_items.tcl]
+
 proc fail {text} {
   global failures
   lappend failures $text
   puts "FAIL $text"
+}
+
+# An arrival that can't be read fails the report as an item of its own.
+proc no_arrival {text} {
+  fail $text
+  check_item arrivals ERROR
 }
 
 proc arrival {pin} {
@@ -57,7 +65,13 @@ proc line {text} {
   puts $text
 }
 
-proc judge {name value limit} {
+proc judge {item name value limit} {
+  if {$value eq ""} {
+    check_item $item ERROR
+  } else {
+    set status [expr {$limit eq "" ? "NONE" : ($value > $limit ? "FAIL" : "PASS")}]
+    check_item $item $status [format %.1f $value] max [expr {$limit eq "" ? "-" : $limit}] ps
+  }
   if {$value eq ""} {
     fail "$name can't be read"
     line [format "%-28s %10s  %s" $name "unread" [expr {$limit eq "" ? "no limit" : [format "limit %6.1f ps  FAIL" $limit]}]]
@@ -120,7 +134,7 @@ foreach instance $partitions {
     }
   }
   if {$first eq ""} {
-    fail "no clock arrival behind $instance/$::env(CLOCK_PORT)"
+    no_arrival "no clock arrival behind $instance/$::env(CLOCK_PORT)"
     dict set taps $instance ""
   } else {
     dict set taps $instance [expr {$first - $origin}]
@@ -243,23 +257,23 @@ foreach pin [all_registers -clock_pins] {
   dict set groups $group [list $group_start [incr count] [expr {min($first, $value)}] [expr {max($last, $value)}] [expr {$sum + $value}]]
 }
 if {$registers == 0} {
-  fail "no register clock pin with an arrival"
+  no_arrival "no register clock pin with an arrival"
 }
 if {$unread > 0} {
-  fail "$unread register clock pins without an arrival"
+  no_arrival "$unread register clock pins without an arrival"
 }
 if {$untapped > 0} {
-  fail "$untapped register clock pins on no tap or root"
+  no_arrival "$untapped register clock pins on no tap or root"
 }
 
 foreach level $levels {
   if {[dict get $latest $level] eq ""} {
-    fail "no register arrival in $level"
+    no_arrival "no register arrival in $level"
     continue
   }
   line [format "registers %-18s %7.1f to %7.1f ps" $level [dict get $earliest $level] [dict get $latest $level]]
   if {[dict get $middles $level] == 0} {
-    fail "no early arrival in $level"
+    no_arrival "no early arrival in $level"
     continue
   }
   figure registers $level [format %.1f [dict get $earliest $level]] [format %.1f [dict get $latest $level]] \
@@ -280,9 +294,9 @@ if {[llength $tap_values] == [llength $partitions] && [llength $tap_values] > 0}
   set spread [expr {[tcl::mathfunc::max {*}$tap_values] - [tcl::mathfunc::min {*}$tap_values]}]
   set pin_to_tap [tcl::mathfunc::max {*}$tap_values]
 }
-judge "tap spread" $spread [limit tap_spread]
-judge "insertion, pin to tap" $pin_to_tap [limit pin_to_tap]
-judge "insertion, tap to register" $deepest_below_tap [limit tap_to_register]
+judge tap_spread "tap spread" $spread [limit tap_spread]
+judge pin_to_tap "insertion, pin to tap" $pin_to_tap [limit pin_to_tap]
+judge tap_to_register "insertion, tap to register" $deepest_below_tap [limit tap_to_register]
 set root_depth ""
 set root_limit ""
 if {$deepest_below_root ne ""} {
@@ -292,8 +306,8 @@ if {$deepest_below_root ne ""} {
     set root_limit [format %.1f [expr {[limit insertion] - $root_start}]]
   }
 }
-judge "insertion, root to register" $root_depth $root_limit
-judge "insertion, pin to register" $deepest_from_port [limit insertion]
+judge root_to_register "insertion, root to register" $root_depth $root_limit
+judge insertion "insertion, pin to register" $deepest_from_port [limit insertion]
 
 set all_early [lsearch -all -inline -not -exact [dict values $earliest] ""]
 set all_late [lsearch -all -inline -not -exact [dict values $latest] ""]
@@ -301,19 +315,20 @@ set overall ""
 if {[llength $all_late] == [llength $levels]} {
   set overall [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]
 }
-judge "skew overall" $overall [limit skew]
+judge skew "skew overall" $overall [limit skew]
 foreach level $levels {
   set skew ""
   if {[dict get $latest $level] ne ""} {
     set skew [expr {[dict get $latest $level] - [dict get $earliest $level]}]
   }
-  judge "skew in $level" $skew [limit level_skew]
+  judge skew/$level "skew in $level" $skew [limit level_skew]
 }
 
 figure end
 if {$figures ne ""} {
   close $figures
 }
+write_check_items
 if {[llength $failures]} {
   line "clock report: [llength $failures] failures"
   close $report

@@ -1,16 +1,24 @@
 set failed 0
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc unreadable {text} {
   puts "flat_timing: cannot read $text"
   exit 2
 }
 
-proc result {status name text} {
+# result STATUS NAME TEXT ?SLACK? records a slack in ps against 0. A FAIL
+# without a slack is an item that could not be judged.
+proc result {status name text {slack -}} {
   global failed
   if {$status eq "FAIL"} {
     incr failed
   }
   puts [format "%-5s %-28s %s" $status $name $text]
+  if {$slack eq "-"} {
+    check_item $name [expr {$status eq "FAIL" ? "ERROR" : $status}]
+  } else {
+    check_item $name $status [format %.1f $slack] min 0 ps
+  }
 }
 
 # INPUTS
@@ -102,9 +110,9 @@ if {$stage eq "place"} {
   puts "flat_timing: $mode at $corner; the top's $stage stage and the partitions extracted"
 }
 if {[llength $bare_partition]} {
-  result FAIL annotation "[llength $bare_partition] loaded partition nets without parasitics, such as [lindex $bare_partition 0]"
+  result FAIL annotation/$tag "[llength $bare_partition] loaded partition nets without parasitics, such as [lindex $bare_partition 0]"
 } else {
-  result PASS annotation "every loaded partition net annotated; $bare_top loaded top drivers without parasitics (wire taken as none)"
+  result PASS annotation/$tag "every loaded partition net annotated; $bare_top loaded top drivers without parasitics (wire taken as none)"
 }
 
 # CLOCK NETWORK OF THE TOP
@@ -273,9 +281,9 @@ foreach {check side} $checks {
   if {$slack eq "none"} {
     result FAIL "$check/$tag" "no constrained path"
   } elseif {$slack < 0} {
-    result FAIL "$check/$tag" [format "%.1f ps, %s, %s" $slack [failing_ends -path_delay $side] $out/${check}_$tag.rpt]
+    result FAIL "$check/$tag" [format "%.1f ps, %s, %s" $slack [failing_ends -path_delay $side] $out/${check}_$tag.rpt] $slack
   } else {
-    result PASS "$check/$tag" [format "%+.1f ps" $slack]
+    result PASS "$check/$tag" [format "%+.1f ps" $slack] $slack
   }
 }
 
@@ -415,9 +423,9 @@ foreach {check side} $checks {
     }
     if {$slack < 0} {
       result FAIL "$check/$group/$tag" [format "%.1f ps, %s, %s" $slack \
-        [failing_ends -path_delay $side -from $from -to $to] $file]
+        [failing_ends -path_delay $side -from $from -to $to] $file] $slack
     } else {
-      result PASS "$check/$group/$tag" [format "%+.1f ps" $slack]
+      result PASS "$check/$group/$tag" [format "%+.1f ps" $slack] $slack
     }
     set path [worst_path $side $from $to]
     if {$path eq ""} {
@@ -430,4 +438,5 @@ puts $figures end
 close $figures
 
 puts "flat_timing: $tag: $failed failed"
+write_check_items
 exit [expr {$failed ? 1 : 0}]

@@ -227,7 +227,7 @@ clock_report = CLOCK_LIBS='$(call cell_libs,SS)' CLOCK_TOP=capstan_encap CLOCK_P
   CLOCK_LIMITS='$(CLOCK_LIMITS)' CLOCK_REPORT=$(3) $(call layout_script,scripts/clock_report.tcl,$(4))
 
 clock-report: $(TOP_BUILD)/final.def
-	@$(call clock_report,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.spef,$(TOP_BUILD)/clock_report.txt,$(TOP_BUILD)/clock_report.log); \
+	@$(call check_items,clock-report,clock-report) $(call clock_report,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.spef,$(TOP_BUILD)/clock_report.txt,$(TOP_BUILD)/clock_report.log); \
 	  status=$$?; grep -E '^(tap|registers|corner|FAIL)|limit|clock report' $(TOP_BUILD)/clock_report.log; exit $$status
 
 # Each netlist that tests/cases/clock_report_faults.sh writes from the final
@@ -240,15 +240,18 @@ clock-report-case:
 
 # FLOORPLAN CHECK
 # floorplan_check LEVEL,CONFIG,LEFS checks one level's placed layout and the
-# flow settings; make stops on a failed rule or an unreadable input.
-floorplan_check = CHECK_DEF=build/$(1)/place.def CHECK_CONFIG=$(2) CHECK_LEFS='$(3)' PLATFORM_DIR=$(PLATFORM_DIR) \
-  openroad -no_init -exit scripts/check_floorplan.tcl > build/$(1)/floorplan_check.log 2>&1; \
-  status=$$?; grep -E '^(PASS|FAIL|NOT CHECKED|check_floorplan)' build/$(1)/floorplan_check.log; exit $$status
+# flow settings, and fails on a failed rule or an unreadable input. Every
+# level is checked.
+floorplan_check = ($(call check_items,floorplan-check,$(1)) CHECK_DEF=build/$(1)/place.def CHECK_CONFIG=$(2) CHECK_LEFS='$(3)' \
+  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl > build/$(1)/floorplan_check.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|NOT CHECKED|check_floorplan)' build/$(1)/floorplan_check.log; exit $$status)
 
 floorplan-check: build/encap_lane/place.def build/tunnel_table/place.def $(TOP_BUILD)/place.def
-	@$(call floorplan_check,encap_lane,flow/encap_lane/config.mk,)
-	@$(call floorplan_check,tunnel_table,flow/tunnel_table/config.mk,)
-	@$(call floorplan_check,capstan_encap,flow/capstan_encap/config.mk,$(filter %.lef,$(TOP_VIEW_FILES)))
+	@status=0; \
+	$(call floorplan_check,encap_lane,flow/encap_lane/config.mk,) || status=1; \
+	$(call floorplan_check,tunnel_table,flow/tunnel_table/config.mk,) || status=1; \
+	$(call floorplan_check,capstan_encap,flow/capstan_encap/config.mk,$(filter %.lef,$(TOP_VIEW_FILES))) || status=1; \
+	exit $$status
 
 # Each fault of tests/cases/floorplan_faults.tcl must fail the check.
 floorplan-faults: build/encap_lane/place.def $(TOP_BUILD)/place.def
