@@ -20,20 +20,20 @@ verify: four-state equiv-lane equiv-table equiv-top scan-shift-lane scan-shift-t
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(verify) four-state --out $(VERIFY_BUILD)/four_state
+	$(call check_items,$@,$@) $(verify) four-state --out $(VERIFY_BUILD)/four_state
 
 four-state-fault:
 	$(verify) four-state --out $(VERIFY_BUILD)/four_state_fault --fault tests/faults/lane_credits_unreset.patch
 
 # EQUIVALENCE
 equiv-lane:
-	$(call equiv,encap_lane)
+	$(call check_items,$@,$@) $(call equiv,encap_lane)
 
 equiv-table:
-	$(call equiv,tunnel_table)
+	$(call check_items,$@,$@) $(call equiv,tunnel_table)
 
 equiv-top:
-	$(call equiv,capstan_encap)
+	$(call check_items,$@,$@) $(call equiv,capstan_encap)
 
 # The table's netlist with one gate of another function must fail.
 equiv-fault:
@@ -42,13 +42,13 @@ equiv-fault:
 
 # SCAN SHIFT SIMULATION
 scan-shift-lane:
-	$(call scan_shift,encap_lane)
+	$(call check_items,$@,$@) $(call scan_shift,encap_lane)
 
 scan-shift-table:
-	$(call scan_shift,tunnel_table)
+	$(call check_items,$@,$@) $(call scan_shift,tunnel_table)
 
 scan-shift-top:
-	$(call scan_shift,capstan_encap)
+	$(call check_items,$@,$@) $(call scan_shift,capstan_encap)
 
 # The table's netlist with the middle link of one chain left open must fail.
 scan-shift-fault:

@@ -14,6 +14,8 @@ EQUIVALENCE = "eqcheck"
 REFERENCE = "gatesyn"
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from check_common import Items
 
 # LEVELS
 LEVELS = {
@@ -325,6 +327,7 @@ def main():
 
     args = parser.parse_args()
     os.chdir(ROOT)
+    items = Items(os.environ.get("CHECK_ITEMS"))
     handlers = {"four-state": four_state, "equiv": equivalence, "scan-shift": scan_shift}
     expect_failure = bool(getattr(args, "fault", None) or getattr(args, "cut", None)) \
         or getattr(args, "fault_gate", None) is not None
@@ -339,6 +342,8 @@ def main():
         print(f"{args.check}: the fault was {'caught' if caught else 'not caught'}")
         sys.exit(0 if caught else 1)
     print(f"{args.check}: {'PASS' if result == 'pass' else 'FAIL'}")
+    items.add("verdict", {"pass": "PASS", "fail": "FAIL"}.get(result, "ERROR"))
+    items.write()
     sys.exit(0 if result == "pass" else 1)
 
 
