@@ -39,24 +39,32 @@ ci-early-%: ci-flow
 # LEGALITY GATE
 ci-gate: $(foreach level,$(CI_LEVELS),ci-gate-$(level))
 
+# gate_report LEVEL writes the figures of a level's last stage.
+gate_report = mkdir -p $(CI_OUT) && LAYOUT_DB=build/$(1)/$(CI_LAST_$(1)).odb LAYOUT_GATE=$(CI_OUT)/$(1).gate \
+  $(call layout_script,flow/scripts/report_gate.tcl,$(CI_OUT)/$(1).gate.log)
+
 ci-gate-%: ci-flow
-	@mkdir -p $(CI_OUT)
-	LAYOUT_DB=build/$*/$(CI_LAST_$*).odb LAYOUT_GATE=$(CI_OUT)/$*.gate \
-	  $(call layout_script,flow/scripts/report_gate.tcl,$(CI_OUT)/$*.gate.log)
+	$(call gate_report,$*)
 	python3 scripts/flow_gate.py $* --gate $(CI_OUT)/$*.gate \
 	  --summary build/$*/summary_$(CI_LAST_$*).rpt $(if $(CI_ROUTED_$*),--routed --drc build/$*/eco_drc.rpt)
 
 # OWN CHECKS
-# A failing check stops the landing unless signoff/pending lists its target
-# name as a key, with the figure and the cause.
+# Each check writes the items that it judged into CHECK_ITEMS/CHECK/, one file
+# a part, and scripts/ci_own.py compares every failed item with the rows of
+# signoff/pending keyed CHECK:ITEM. A part that writes no items fails.
 CI_OWN_CHECKS := floorplan-check four-state equiv-lane equiv-table equiv-top \
   targets-lane targets-table targets-top flat-timing clock-report handoff \
   scan-shift-lane scan-shift-table scan-shift-top
+CI_PARTS_floorplan-check = encap_lane tunnel_table capstan_encap
+CI_PARTS_flat-timing = $(FLAT_RUNS)
+CI_PARTS_handoff = gds lef $(addprefix ports_,$(HANDOFF_LEVELS)) $(addprefix timing_,$(HANDOFF_CORNERS))
+CI_OWN_TIMEOUT := 7200
 
 ci-own: $(foreach check,$(CI_OWN_CHECKS),ci-own-$(check))
 
 ci-own-%: ci-flow
-	$(MAKE) --no-print-directory $* || { grep -q "^$* " signoff/pending && echo "$*: failed, listed in signoff/pending"; }
+	python3 scripts/ci_own.py $* --items $(CHECK_ITEMS)/$* --parts '$(CI_PARTS_$*)' --timeout $(CI_OWN_TIMEOUT) -- \
+	  $(MAKE) --no-print-directory $*
 
 # The gate must fail on a router report with one violation.
 flow-gate-fault: ci-gate-encap_lane

@@ -3,6 +3,8 @@ import argparse
 import pathlib
 import sys
 
+from pending import Item, judge, read_rows, verdict
+
 GATE_KEYS = ["placement_failed", "unplaced_instances", "macros_outside", "macro_overlaps",
              "floating_supply_pins", "routed", "unrouted_nets"]
 SLACK_KEYS = ["setup_wns_ps", "hold_wns_ps"]
@@ -17,16 +19,6 @@ def read_figures(path):
     return figures
 
 
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -36,61 +28,51 @@ def main():
     parser.add_argument("--drc", help="the router's violation report of the last detailed route")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    check = f"gate-{args.level}"
 
-    failures = []
-    waived = []
-    listed = pending_keys(pathlib.Path(args.pending))
-
-    def judge(item, bad, text):
-        if not bad:
-            return
-        key = f"{args.level}-flow-{item}"
-        (waived if key in listed else failures).append(f"{key}: {text}")
-
-    for name, path in (("gate", args.gate), ("summary", args.summary)):
+    for name, path in (("gate", args.gate), ("summary", args.summary), ("pending", args.pending)):
         if not pathlib.Path(path).exists():
-            print(f"FLOW GATE FAIL {args.level}: {name} report {path} is missing")
+            print(f"FLOW GATE FAIL {args.level}: {name} file {path} is missing")
             return 1
     gate = read_figures(pathlib.Path(args.gate))
     summary = read_figures(pathlib.Path(args.summary))
 
-    for key in GATE_KEYS:
-        if key not in gate:
-            failures.append(f"{args.level}: the gate report has no line {key}")
-    for key in SLACK_KEYS:
-        if key not in summary:
-            failures.append(f"{args.level}: the summary has no line {key}")
-    if failures:
-        print("\n".join(failures))
-        print(f"FLOW GATE FAIL {args.level}")
-        return 1
+    # ITEMS
+    # A count must be 0 and a slack at least 0. A line that is missing or
+    # can't be read is an item that could not be judged.
+    items = []
+
+    def figure(name, text, parse, sense, unit):
+        try:
+            value = parse(text)
+        except (TypeError, ValueError):
+            print(f"{check}: {name} reads '{text}'")
+            items.append(Item(name, "ERROR"))
+            return
+        bad = value < 0 if sense == "min" else value > 0
+        items.append(Item(name, "FAIL" if bad else "PASS", value, sense, 0, unit))
 
     for key in GATE_KEYS:
         if key == "routed":
             continue
-        value = int(gate[key])
-        judge(key, value != 0, f"{key} = {value}")
+        figure(key, gate.get(key), int, "max", "")
     if args.routed:
-        judge("routed", gate["routed"] != "1", "the layout carries no signal wire")
+        if gate.get("routed") not in ("0", "1"):
+            print(f"{check}: routed reads '{gate.get('routed')}'")
+            items.append(Item("routed", "ERROR"))
+        else:
+            items.append(Item("routed", "PASS" if gate["routed"] == "1" else "FAIL"))
         if not args.drc or not pathlib.Path(args.drc).exists():
             print(f"FLOW GATE FAIL {args.level}: the router's violation report {args.drc} is missing")
             return 1
         violations = sum(1 for line in pathlib.Path(args.drc).read_text().splitlines()
                          if line.startswith("violation type:"))
-        judge("router_drc", violations != 0, f"router_drc = {violations}")
+        figure("router_drc", violations, int, "max", "")
     for key in SLACK_KEYS:
-        value = float(summary[key])
-        judge(key, value < 0, f"{key} = {value}")
+        figure(key, summary.get(key), float, "min", "ps")
 
-    for line in waived:
-        print(f"listed in pending: {line}")
-    for line in failures:
-        print(f"not listed: {line}")
-    if failures:
-        print(f"FLOW GATE FAIL {args.level}")
-        return 1
-    print(f"FLOW GATE PASS {args.level}")
-    return 0
+    lines, failures = judge(check, items, read_rows(args.pending))
+    return verdict(lines, failures, f"FLOW GATE FAIL {args.level}", f"FLOW GATE PASS {args.level}")
 
 
 if __name__ == "__main__":
