@@ -66,7 +66,14 @@ ci-own-%: ci-flow
 	python3 scripts/ci_own.py $* --items $(CHECK_ITEMS)/$* --parts '$(CI_PARTS_$*)' --timeout $(CI_OWN_TIMEOUT) -- \
 	  $(MAKE) --no-print-directory $*
 
-# The gate must fail on a router report with one violation.
-flow-gate-fault: ci-gate-encap_lane
-	! python3 scripts/flow_gate.py encap_lane --gate $(CI_OUT)/encap_lane.gate \
-	  --summary build/encap_lane/summary_final.rpt --routed --drc tests/cases/router_drc_short.rpt
+# FAULT CASES
+# The gate and the comparison with the pending rows on faulty reports, results
+# and rows. Each case must end as its script says.
+.PHONY: flow-gate-fault ci-own-faults
+flow-gate-fault:
+	$(call gate_report,encap_lane)
+	$(call gate_report,capstan_encap)
+	tests/cases/flow_gate_faults.sh
+
+ci-own-faults:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/cases/ci_own_faults.sh
