@@ -5,9 +5,7 @@ mkdir -p $out
 lane_def=build/encap_lane/final.def
 lane_drop=build/encap_lane/final_
 top_def=build/capstan_encap/place.def
-
-passed=0
-failed=0
+source tests/cases/verdict.sh
 
 # expect NAME RULE STATUS DEF LEFS CONFIG DROP runs both checks on a faulty
 # layout and wants the exit status and a FAIL of the rule.
@@ -17,16 +15,7 @@ expect() {
     openroad -no_init -exit scripts/check_floorplan.tcl > $out/$name.floorplan.log 2>&1
   TARGETS_DEF=$def TARGETS_LEFS="$lefs" TARGETS_FLOORPLAN_LOG=$out/$name.floorplan.log TARGETS_IR=$drop \
     openroad -no_init -exit scripts/check_targets.tcl > $out/$name.log 2>&1
-  local status=$?
-  local line
-  line=$(grep -E "^(FAIL +$rule |check_targets: cannot read)" $out/$name.log | head -1)
-  if [ $status -eq $want ] && [ -n "$line" ]; then
-    echo "PASS $name: exit $status, $line"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: exit $status, no FAIL of $rule (see $out/$name.log)"
-    failed=$((failed + 1))
-  fi
+  verdict $name $want $? "^(FAIL +$rule |check_targets: cannot read)" $out/$name.log
 }
 
 # fault NAME FAULT DEF LEFS SCRIPT writes a faulty layout.
@@ -74,5 +63,4 @@ else
   failed=$((failed + 1))
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+cases_done
