@@ -75,7 +75,7 @@ def main():
     # PENDING ROWS
     try:
         rows = read_rows(args.pending)
-    except OSError as error:
+    except (OSError, ValueError) as error:
         print(f"CI FAIL {check}: cannot read {args.pending}: {error}")
         return 1
     lines, misses = judge(check, items, rows)

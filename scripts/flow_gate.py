@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 import sys
 
@@ -45,6 +46,8 @@ def main():
     def figure(name, text, parse, sense, unit):
         try:
             value = parse(text)
+            if not math.isfinite(value):
+                raise ValueError
         except (TypeError, ValueError):
             print(f"{check}: {name} reads '{text}'")
             items.append(Item(name, "ERROR"))
@@ -71,7 +74,12 @@ def main():
     for key in SLACK_KEYS:
         figure(key, summary.get(key), float, "min", "ps")
 
-    lines, failures = judge(check, items, read_rows(args.pending))
+    try:
+        rows = read_rows(args.pending)
+    except ValueError as error:
+        print(f"FLOW GATE FAIL {args.level}: {error}")
+        return 1
+    lines, failures = judge(check, items, rows)
     return verdict(lines, failures, f"FLOW GATE FAIL {args.level}", f"FLOW GATE PASS {args.level}")
 
 

@@ -1,3 +1,4 @@
+import math
 import re
 
 # A row of the project's own checks is keyed CHECK:ITEM. Its reason starts
@@ -27,14 +28,17 @@ class Item:
 
 
 def read_rows(path):
+    """The rows of a pending file by key, or raises ValueError on a key that
+    stands twice."""
     rows = {}
     with open(path) as stream:
         for line in stream:
-            line = line.strip()
-            if not line or line.startswith("#"):
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#"):
                 continue
-            key, _, reason = line.partition(" ")
-            rows[key] = reason.strip()
+            if words[0] in rows:
+                raise ValueError(f"the key {words[0]} stands twice")
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
 
@@ -57,6 +61,8 @@ def read_items(path):
             continue
         if sense not in ("min", "max"):
             raise ValueError(f"the line '{line}': sense {sense}, neither min nor max")
+        if not math.isfinite(float(figure)):
+            raise ValueError(f"the line '{line}': the figure is no number")
         items.append(Item(name, status, float(figure), sense, float(limit), unit))
     return items
 
@@ -86,15 +92,15 @@ def judge(check, items, rows):
     lines = []
     failures = []
     seen = set()
+    failed = set()
     if check in rows:
         failures.append(f"{check}: the row names no item; key it {check}:ITEM")
     for item in items:
         key = f"{check}:{item.name}"
         seen.add(item.name)
         if item.status in ("PASS", "NONE"):
-            if key in rows:
-                failures.append(f"{key}: listed, but {item.text()}; remove the row")
             continue
+        failed.add(item.name)
         if item.status == "ERROR":
             failures.append(f"{key}: could not be judged")
             continue
@@ -122,6 +128,10 @@ def judge(check, items, rows):
             lines.append(f"{key}: {item.text()}, listed at {item.quantity(listed)}")
     for key in sorted(rows):
         name = key.partition(":")[2]
-        if key.startswith(f"{check}:") and name not in seen:
+        if not key.startswith(f"{check}:"):
+            continue
+        if name not in seen:
             failures.append(f"{key}: listed, but the check has no such item")
+        elif name not in failed:
+            failures.append(f"{key}: listed, but nothing fails under it; remove the row")
     return lines + [f"not accepted: {line}" for line in failures], failures

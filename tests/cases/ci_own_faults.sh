@@ -43,10 +43,12 @@ expect figure_kind 1 "the row gives no figure and the item has one" fake 'fake:s
 expect whole_check 1 "the row names no item" fake 'fake    every failure\n' -- sh -c "$(write whole_check fake 1 "$slack")"
 expect error_item 1 "fake:ir_drop: could not be judged" fake 'fake:ir_drop    fails\n' \
   -- sh -c "$(write error_item fake 1 'ir_drop\tERROR\t-\t-\t-\t')"
-expect stale_row 1 "listed, but PASS" fake "$row" \
+expect stale_row 1 "listed, but nothing fails under it" fake "$row" \
   -- sh -c "$(write stale_row fake 0 'setup/func_SS\tPASS\t1.2\tmin\t0\tps')"
 expect unknown_row 1 "listed, but the check has no such item" fake "${row}fake:setup/func_FF    -1.0 ps\n" \
   -- sh -c "$(write unknown_row fake 1 "$slack")"
+expect twice 1 "the key fake:setup/func_SS stands twice" fake "${row}fake:setup/func_SS    -35.0 ps\n" \
+  -- sh -c "$(write twice fake 1 "$slack")"
 
 # CHECKS THAT COULD NOT RUN, MADE UP
 expect no_items 1 "no items from fake, so it could not run" fake "" -- sh -c "exit 2"
@@ -54,6 +56,8 @@ expect part_missing 1 "no items from shift_SS" fake "$row" --parts "func_SS shif
   -- sh -c "$(write part_missing func_SS 1 "$slack")"
 expect truncated 1 "no closing line end" fake "" \
   -- sh -c "mkdir -p $out/items/truncated && printf 'slvt\tPASS\t0.0\tmax\t32\t%%\n' > $out/items/truncated/fake.tsv; exit 0"
+expect no_number 1 "the figure is no number" fake "$row" \
+  -- sh -c "$(write no_number fake 1 'setup/func_SS\tFAIL\tnan\tmin\t0\tps')"
 expect exit_only 1 "exit 1 and no failed item" fake "" -- sh -c "$(write exit_only fake 1 'slvt\tPASS\t0.0\tmax\t32\t%')"
 expect timeout 1 "stopped after 2 s" fake "" --timeout 2 -- sh -c "sleep 30"
 

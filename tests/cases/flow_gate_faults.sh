@@ -62,6 +62,8 @@ expect router_drc 1 "router_drc: FAIL 1, at most 0, not listed" \
 # REPORTS THAT CAN'T BE READ
 summary unparsed setup_wns_ps n/a
 expect unparsed 1 "setup_wns_ps: could not be judged" encap_lane $out/wns.pending $lane_gate $out/unparsed.rpt $lane_drc
+summary no_number setup_wns_ps nan
+expect no_number 1 "setup_wns_ps: could not be judged" encap_lane $out/wns.pending $lane_gate $out/no_number.rpt $lane_drc
 summary no_line hold_wns_ps ""
 expect no_line 1 "hold_wns_ps: could not be judged" encap_lane signoff/pending $lane_gate $out/no_line.rpt $lane_drc
 expect no_summary 1 "summary file $out/missing.rpt is missing" \
