@@ -13,8 +13,8 @@ TARGETS_TOP_LEFS = $(filter %.lef,$(TOP_VIEW_FILES))
 # is the prefix of the drop estimate's log and voltage files.
 targets_check = CHECK_DEF=$(2) CHECK_CONFIG=$(3) CHECK_LEFS='$(4)' PLATFORM_DIR=$(PLATFORM_DIR) \
   openroad -no_init -exit scripts/check_floorplan.tcl > build/$(1)/targets_floorplan.log 2>&1; \
-  TARGETS_DEF=$(2) TARGETS_LEFS='$(4)' TARGETS_FLOORPLAN_LOG=build/$(1)/targets_floorplan.log TARGETS_IR=$(5) \
-  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_targets.tcl > build/$(1)/targets.log 2>&1; \
+  $(call check_items,$@,$@) TARGETS_DEF=$(2) TARGETS_LEFS='$(4)' TARGETS_FLOORPLAN_LOG=build/$(1)/targets_floorplan.log \
+  TARGETS_IR=$(5) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_targets.tcl > build/$(1)/targets.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|check_targets)' build/$(1)/targets.log; exit $$status
 
 targets:
@@ -26,22 +26,23 @@ targets-lane: build/encap_lane/final.def
 targets-table: build/tunnel_table/final.def
 	@$(call targets_check,tunnel_table,$<,flow/tunnel_table/config.mk,,build/tunnel_table/final_)
 
-targets-top: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def $(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ir.log
-	@$(call targets_check,capstan_encap,$<,flow/capstan_encap/config.mk,$(TARGETS_TOP_LEFS),$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_)
+targets-top: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def $(TOP_BUILD)/$(TARGETS_TOP_STAGE)_drop_ir.log
+	@$(call targets_check,capstan_encap,$<,flow/capstan_encap/config.mk,$(TARGETS_TOP_LEFS),$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_drop_)
 
 # SUPPLY DROP OF THE TOP
-# The partitions draw the power of their own routed estimates.
-$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ir.log: $(TOP_BUILD)/$(TARGETS_TOP_STAGE).def build/encap_lane/final.def \
-    build/tunnel_table/final.def scripts/top_drop.tcl
-	LAYOUT_DB=$(TOP_BUILD)/$(TARGETS_TOP_STAGE).odb LAYOUT_SDC=constraints/capstan_encap.sdc \
+# The partitions draw the power of their own routed estimates. The files are
+# kept apart from the flow's own estimate of the stage (STAGE_ir.log), in which
+# the partitions draw nothing.
+$(TOP_BUILD)/%_drop_ir.log: $(TOP_BUILD)/%.def build/encap_lane/final.def build/tunnel_table/final.def scripts/top_drop.tcl
+	LAYOUT_DB=$(TOP_BUILD)/$*.odb LAYOUT_SDC=constraints/capstan_encap.sdc \
 	  LAYOUT_LIBS='$(call cell_libs,TT) $(TOP_VIEWS)/encap_lane_typical.lib $(TOP_VIEWS)/tunnel_table_typical.lib' \
-	  LAYOUT_REPORTS=$(TOP_BUILD)/$(TARGETS_TOP_STAGE)_ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_REPORTS=$(TOP_BUILD)/$*_drop_ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARTITION_LOGS='encap_lane build/encap_lane/final_ir.log tunnel_table build/tunnel_table/final_ir.log' \
 	  $(call layout_script,scripts/top_drop.tcl,$@) || { mv $@ $@.failed; exit 1; }
 	@grep -h "Percentage drop" $@
 
 # Each fault of tests/cases/targets_faults.sh must fail its target.
-targets-faults: build/encap_lane/final.def $(TOP_BUILD)/place.def $(TOP_BUILD)/place_ir.log
+targets-faults: build/encap_lane/final.def $(TOP_BUILD)/place.def $(TOP_BUILD)/place_drop_ir.log
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEFS='$(TARGETS_TOP_LEFS)' tests/cases/targets_faults.sh
 
 # FLAT TIMING
@@ -63,8 +64,9 @@ $(FLAT_BUILD)/capstan_encap_place.v $(FLAT_BUILD)/capstan_encap_place.spef &: $(
 	  FLAT_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,scripts/flat_netlist.tcl,$(FLAT_BUILD)/capstan_encap_place.log)
 
-# flat_session MODE,CORNER,OUT times one mode at one corner into OUT.
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))' FLAT_SDC=constraints/capstan_encap.sdc \
+# flat_session MODE,CORNER,OUT times one mode at one corner into OUT, and
+# writes its items into FLAT_ITEMS when that is set.
+flat_session = $(if $(FLAT_ITEMS),CHECK_ITEMS=$(FLAT_ITEMS)/$(1)_$(2).tsv) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))' FLAT_SDC=constraints/capstan_encap.sdc \
   FLAT_OUT=$(3) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=build/encap_lane/final.v FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_TABLE_NETLIST=build/tunnel_table/final.v FLAT_TABLE_SPEF=$(FLAT_TABLE_SPEF) \
@@ -73,7 +75,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call cell_libs,$(2))
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
-	  $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ITEMS=$(CHECK_ITEMS)/flat-timing || status=1; \
 	  grep -E '^(PASS|FAIL|flat_timing)' $(FLAT_OUT)/$$run.log || { echo "FAIL  $$run: no result in $(FLAT_OUT)/$$run.log"; status=1; }; \
 	done; exit $$status
 

@@ -5,9 +5,7 @@ mkdir -p $out
 lane_def=build/encap_lane/final.def
 lane_drop=build/encap_lane/final_
 top_def=build/capstan_encap/place.def
-
-passed=0
-failed=0
+source tests/cases/verdict.sh
 
 # expect NAME RULE STATUS DEF LEFS CONFIG DROP runs both checks on a faulty
 # layout and wants the exit status and a FAIL of the rule.
@@ -17,16 +15,7 @@ expect() {
     openroad -no_init -exit scripts/check_floorplan.tcl > $out/$name.floorplan.log 2>&1
   TARGETS_DEF=$def TARGETS_LEFS="$lefs" TARGETS_FLOORPLAN_LOG=$out/$name.floorplan.log TARGETS_IR=$drop \
     openroad -no_init -exit scripts/check_targets.tcl > $out/$name.log 2>&1
-  local status=$?
-  local line
-  line=$(grep -E "^(FAIL +$rule |check_targets: cannot read)" $out/$name.log | head -1)
-  if [ $status -eq $want ] && [ -n "$line" ]; then
-    echo "PASS $name: exit $status, $line"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: exit $status, no FAIL of $rule (see $out/$name.log)"
-    failed=$((failed + 1))
-  fi
+  verdict $name $want $? "^(FAIL +$rule |check_targets: cannot read)" $out/$name.log
 }
 
 # fault NAME FAULT DEF LEFS SCRIPT writes a faulty layout.
@@ -68,11 +57,10 @@ expect no_layout none 2 $out/missing.def "" flow/encap_lane/config.mk $lane_drop
 
 # TOP
 if fault keepout keepout $top_def "$TOP_LEFS" tests/cases/floorplan_faults.tcl; then
-  expect keepout keepout 1 $out/keepout.def "$TOP_LEFS" flow/capstan_encap/config.mk build/capstan_encap/place_
+  expect keepout keepout 1 $out/keepout.def "$TOP_LEFS" flow/capstan_encap/config.mk build/capstan_encap/place_drop_
 else
   echo "FAIL keepout: the faulty layout was not written (see $out/keepout.make.log)"
   failed=$((failed + 1))
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+cases_done
