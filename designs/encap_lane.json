@@ -57,7 +57,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=gaps",
-      "+test=one_beat",
+      "+test=one_beat,rate",
       "+test=config",
       "+test=ecc",
       "+test=drops",

@@ -66,8 +66,11 @@ package encap_pkg;
   localparam int LANE_ROW_STAGE = LANE_RESPONSE_STAGE + 2;              // SRAM output, then template row
   localparam int LANE_HEADER_STAGE = LANE_ROW_STAGE + 3;                // patched row, checksum window, checksum sums
   localparam int LANE_LATENCY = LANE_HEADER_STAGE + 3;                  // merge rotate, merge combine, egress register
-  localparam int LANE_BODY_STAGE = 1;                                   // aligner output of a one-beat packet
-  localparam int LANE_BODY_DEPTH = LANE_HEADER_STAGE - LANE_BODY_STAGE + 1;
+  localparam int LANE_POP_BEATS = (MAX_HEADER_BYTES + KEEP_BITS - 1) / KEEP_BITS;
+  // The body credit keeps the merge busy from a refused beat until the next
+  // header arrives, also behind a packet whose pop leaves it up to
+  // LANE_POP_BEATS fewer egress beats than ingress beats.
+  localparam int LANE_BODY_DEPTH = LANE_HEADER_STAGE + 1 + LANE_POP_BEATS;
   localparam int LANE_HEADER_SLOTS = 5;                                 // row, patched row, window, 2-entry header skid
   localparam int LANE_INFO_BITS = 18;                                   // body length, early drop, empty body
   localparam int LANE_HASH_BITS = 14;                                   // flow hash bits in the UDP source port

@@ -32,6 +32,7 @@ module capstan_tb;
   localparam int STYLE_GAPS = 2;
   localparam int STYLE_ONE_BEAT = 3;
   localparam int STYLE_MATCHED = 4;
+  localparam int STYLE_LONG = 5;
 
   // PORTS
 
@@ -159,6 +160,7 @@ module capstan_tb;
     longint beats_in;
     longint beats_out;
     longint out_edges[$];
+    longint rate_mark;        // beats out when the rate watch started
   endclass
 
   // BENCH STATE
@@ -200,6 +202,7 @@ module capstan_tb;
   int gap_max = 0;
   int fixed_length = 144;
   int fixed_pop = 0;
+  bit rate_watch = 1'b0;
 
   // statistics
   int max_empty_latency = 0;
@@ -816,6 +819,26 @@ module capstan_tb;
     lane.held_last = s_egr_last[lane_index];
   endfunction
 
+  // Once a watched lane has sent a beat, it sends one in every cycle with
+  // egr_ready high for as long as its input has beats to offer. The traffic
+  // under watch never needs fewer egress beats than ingress beats.
+  function automatic void check_rate(int lane_index);
+    lane_state lane;
+    lane = lanes[lane_index];
+    if (s_egr_ready[lane_index] && !s_egr_valid[lane_index] && lane.beats_out > lane.rate_mark
+        && (lane.current != null || lane.queue.size() > 0)) begin
+      fail($sformatf("lane %0d sent no beat with egr_ready high while its input kept up (ing_ready %0d)",
+                     lane_index, s_ing_ready[lane_index]));
+    end
+  endfunction
+
+  function automatic void watch_rate(bit on);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane].rate_mark = lanes[lane].beats_out;
+    end
+    rate_watch = on;
+  endfunction
+
   // RESET
 
   function automatic void enter_reset();
@@ -993,6 +1016,9 @@ module capstan_tb;
           lanes[lane].last_ready_low = edge_count;
         end
         check_held(lane);
+        if (rate_watch) begin
+          check_rate(lane);
+        end
         if (s_egr_valid[lane] && s_egr_ready[lane]) begin
           egress_beat(lane);
         end
@@ -1430,6 +1456,17 @@ module capstan_tb;
     return entry_pool[random_range(0, entry_pool.size() - 1)];
   endfunction
 
+  // A shape of beats_low to beats_high beats each way under a push of 64 to
+  // 96: a pop of 1 to 63, or with high_pop of 64 up to the push.
+  function automatic void long_shape(input int push, input bit high_pop, input int beats_low, input int beats_high,
+                                     output int length, output int pop);
+    int beats;
+    pop = high_pop ? random_range(64, push) : random_range(push > 64 ? push - 63 : 1, 63);
+    beats = random_range(beats_low, beats_high);
+    length = random_range(BEAT_BYTES * (beats - 1) < pop ? pop + 1 : BEAT_BYTES * (beats - 1) + 1,
+                          BEAT_BYTES * beats - (push - pop));
+  endfunction
+
   // TRAFFIC
 
   function automatic tx_packet make_traffic(int lane_index);
@@ -1460,6 +1497,10 @@ module capstan_tb;
       STYLE_MATCHED: begin
         pop = int'(entry_action[index].push);
         length = random_range(100, 320);
+        packet = make_data(lane_index, index, length, pop);
+      end
+      STYLE_LONG: begin
+        long_shape(int'(entry_action[index].push), chance(50), 2, 24, length, pop);
         packet = make_data(lane_index, index, length, pop);
       end
       default: begin
@@ -2470,6 +2511,132 @@ module capstan_tb;
     check_counters();
   endtask
 
+  // Traffic of one style under egr_ready bursts, watched for its rate from
+  // 100 cycles on.
+  task automatic watch_bursts(int style, int watched);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_ready(lane, READY_BURSTS);
+      traffic_style[lane] = style;
+      traffic_on[lane] = 1'b1;
+    end
+    cycles(100);
+    watch_rate(1'b1);
+    cycles(watched);
+    watch_rate(1'b0);
+    quiesce();
+  endtask
+
+  // Entries 0 to 11 carry pushes of 64 to 96 (entry 0 the reference 74),
+  // entries 12 to 14 pushes of 64, 0 and 20, entries 15 to 18 pushes of up
+  // to 64 for one-beat packets.
+  task automatic test_rate();
+    byte_t row[ROW_BYTES];
+    action_t action;
+    int push;
+    int lengths[LANES];
+    int pops[LANES];
+    int beats;
+    int entry;
+    // packets that bring one or two more ingress beats than they send
+    int lean_entry[LANES] = '{12, 0, 13, 14};
+    int lean_pop[LANES] = '{96, 96, 96, 90};
+    int lean_length[LANES] = '{458, 468, 458, 453};
+
+    for (int e = 0; e < 19; e++) begin
+      case (e)
+        0: push = 74;
+        12: push = 64;
+        13: push = 0;
+        14: push = 20;
+        15, 16, 17, 18: push = 16 * (e - 14);
+        default: push = random_range(64, 96);
+      endcase
+      action = tunnel_action(e, e < 13 ? KIND_VXLAN : KIND_NONE, 1'b0, 1'b0, 1, 0, row);
+      action.push = 7'(push);
+      write_template(e, row);
+      write_entry(e, action);
+    end
+    wait_replies();
+    entry_pool.delete();
+    for (int e = 0; e < 12; e++) begin
+      entry_pool.push_back(e);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_ready(lane, READY_HIGH);
+    end
+
+    // STEADY SHAPES
+    // Ten packets of one shape back to back leave one every beats cycles, the
+    // first shape being the 1,500-byte packet with pop 50 under push 74.
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry = 4 * round + lane;
+        if (entry == 0) begin
+          lengths[lane] = 1500;
+          pops[lane] = 50;
+        end else begin
+          long_shape(int'(entry_action[entry].push), round == 2, 12, 24, lengths[lane], pops[lane]);
+        end
+        lanes[lane].out_edges.delete();
+        for (int i = 0; i < 10; i++) begin
+          send(lane, make_data(lane, entry, lengths[lane], pops[lane]));
+        end
+      end
+      quiesce();
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry = 4 * round + lane;
+        beats = (lengths[lane] + BEAT_BYTES - 1) / BEAT_BYTES;
+        $display("lane %0d: push %0d pop %0d length %0d, %0d beats each way, %0d cycles for the last 8 packets",
+                 lane, entry_action[entry].push, pops[lane], lengths[lane], beats,
+                 lanes[lane].out_edges[9] - lanes[lane].out_edges[1]);
+        for (int i = 2; i < 10; i++) begin
+          if (lanes[lane].out_edges[i] - lanes[lane].out_edges[i - 1] != beats) begin
+            fail($sformatf("lane %0d sent packet %0d of push %0d pop %0d length %0d %0d cycles after the one before, not %0d",
+                           lane, i, entry_action[entry].push, pops[lane], lengths[lane],
+                           lanes[lane].out_edges[i] - lanes[lane].out_edges[i - 1], beats));
+          end
+        end
+      end
+    end
+
+    // REFILL
+    // The egress stops for 20 cycles under 1,500-byte packets with pop 50,
+    // and the lean packet behind them arrives while the lane refills.
+    for (int offset = 4; offset <= 44; offset += 4) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 6; i++) begin
+          if (i == 2) begin
+            send(lane, make_data(lane, lean_entry[lane], lean_length[lane], lean_pop[lane]));
+          end else begin
+            send(lane, make_data(lane, 0, 1500, 50));
+          end
+        end
+      end
+      watch_rate(1'b1);
+      cycles(offset);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_ready(lane, READY_LOW);
+      end
+      cycles(20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_ready(lane, READY_HIGH);
+      end
+      quiesce();
+      watch_rate(1'b0);
+    end
+
+    // RANDOM STALLS
+    watch_bursts(STYLE_LONG, 2000);
+
+    // One-beat packets refill after stalls with a lookup in every cycle.
+    entry_pool.delete();
+    for (int e = 15; e < 19; e++) begin
+      entry_pool.push_back(e);
+    end
+    watch_bursts(STYLE_ONE_BEAT, 1000);
+    check_counters(0, LANES - 1, CNT_DROPS);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2519,20 +2686,33 @@ module capstan_tb;
     // Requests queued during the power-up reset are offered in cycle B + 4.
     @(negedge clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "gaps": test_gaps();
-      "one_beat": test_one_beat();
-      "config": test_config_load();
-      "ecc": test_ecc();
-      "drops": test_drops();
-      "reset": test_reset();
-      "drain": test_drain();
-      "order": test_order();
-      "kinds": test_kinds();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test may name several tests, separated by commas, run in turn.
+    begin
+      string name;
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          name = test_name.substr(first, i - 1);
+          first = i + 1;
+          case (name)
+            "workload": test_workload();
+            "random": test_random();
+            "gaps": test_gaps();
+            "one_beat": test_one_beat();
+            "config": test_config_load();
+            "ecc": test_ecc();
+            "drops": test_drops();
+            "reset": test_reset();
+            "drain": test_drain();
+            "order": test_order();
+            "kinds": test_kinds();
+            "rate": test_rate();
+            default: fail($sformatf("unknown test %s", name));
+          endcase
+        end
+      end
+    end
 
     quiesce();
     if (replies.size() != 0 || pending_writes.size() != 0) begin
