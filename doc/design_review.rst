@@ -6,7 +6,8 @@ the fix now in the plan and in Capstan-ENCAP interface (or the reason for
 none) and the test or run that covers it. Rows R1 to R14 and the two not
 adopted (N1, N2) come from the review of the plan before design work. Rows S1
 to S4 come from a second review of write ordering, port timing and the power
-grid. Row T1 comes from flat timing of the routed design.
+grid. Row T1 comes from flat timing of the routed design, and row B1 from
+the testbench's rate run.
 
 ====  ======================================  ===========  ======================================  ==============================
 row   failing case                            severity     fix, or reason for none                 covered by
@@ -49,8 +50,9 @@ R7    The route from the pin to a lane tap    high         The split is 320 ps t
       of 300 to 350 ps give 620 to 700 ps                  M6 and M7 trunk and repeaters at most   and the flat-timing insertion
       against 650 ps.                                      about 150 um apart.                     report.
 R8    With a registered credit return the     medium       ``TABLE_RTT`` + 3 credits, from         Back-to-back one-beat packets,
-      credit loop is 7 cycles, and 6 credits               package constants.                      checked for one egress beat
-      give 6/7 of a lookup per cycle.                                                              per cycle.
+      credit loop is 8 cycles, and 7 credits               package constants.                      checked for one egress beat
+      give 7/8 of a lookup per cycle.                                                              per cycle, also refilling
+                                                                                                   after egress stalls.
 R9    A fixed body FIFO of about 12 entries   medium       Depth, credits and latency assertions   The same one-beat run.
       is short of the L - 5 needed (14 at                  are derived from package constants.
       L = 19).
@@ -113,4 +115,11 @@ T1    ``egr_ready`` and ``ing_valid`` fed     high         The skids' data regis
       ahead of the registers that the port                 and reads the older through a mux on a  layout.
       budget counts from. Flat timing of run               registered pointer. Port behaviour is
       top-31 read -59.2 ps at 5,477 ends.                  unchanged cycle for cycle.
+B1    The body FIFO was sized from one-beat   high         The credit covers the next header's     The rate run: ten packets of
+      packets (11 entries). Under a push of                latency after a refused beat and the    one shape back to back on each
+      64 or more a 1,500-byte packet with                  ingress beats that a 96-byte pop takes  lane, packets that bring more
+      pop 50 left every 25 cycles instead                  off a packet: 14 entries (Body FIFO     beats than they send after
+      of 24, and after an egress stall a                   depth).                                 20-cycle stalls, and random
+      packet whose pop left it short of                                                            stalls under long packets.
+      egress beats cost an idle cycle.
 ====  ======================================  ===========  ======================================  ==============================

@@ -152,26 +152,59 @@ Response credits
 ----------------
 
 Lookups are issued only against free entries of the response FIFO, so
-back-pressure from ``egr_ready`` never loses a response. A credit is held for
-the 5 cycles of the round trip, one more cycle in the response FIFO before the
-template read takes the entry, and one in the registered credit return. That
-loop of ``TABLE_RTT`` + 2 = 7 cycles needs 7 credits for one lookup per cycle
-(6 credits give 6/7). We add one more so that a template read that waits a
-cycle, for its hash or behind a template write, does not also cost a lookup
-slot. ``RSP_CREDITS`` = ``TABLE_RTT`` + 3 = 8, and 10 with the fallback.
+back-pressure from ``egr_ready`` never loses a response. A credit is taken in
+the issue cycle and held through the request register and the 5 cycles of
+the round trip to the response register, where the template read takes the
+response at the earliest. It comes back through a register, so it can be
+used again ``TABLE_RTT`` + 3 = 8 cycles after it was taken. One lookup per
+cycle therefore needs 8 credits (7 give 7/8), and none is spare: a template
+read that waits a cycle behind a template write also costs a lookup slot.
+One-beat packets also refill after an egress stall without an idle cycle.
+``RSP_CREDITS`` = ``TABLE_RTT`` + 3 = 8, and 10 with the fallback.
 
 Body FIFO depth
 ---------------
 
 The body FIFO holds the popped packet while its header is built. Each entry
-is 512 data bits, 64 keep bits and ``last``. With back-to-back one-beat
-packets at one beat per cycle, every beat spends L cycles between the port
-registers, of which 5 are outside the FIFO (ingress register, two aligner
-stages, two merge stages). The FIFO must therefore hold L - 5 beats, plus
-spare, which is 9 beats at the planned L = 14. The RTL sizes it from the
-stage at which the header is complete, ``LANE_BODY_DEPTH`` =
-``LANE_HEADER_STAGE`` - ``LANE_BODY_STAGE`` + 1, which gives 11 entries at
-L = 14 (two spare) and 13 with the table fallback (L = 16).
+is 512 data bits, 64 keep bits and ``last``. The aligner counts each body
+beat from the cycle after it is emitted to the cycle in which the merge pops
+it, and takes a beat only while fewer than C = ``LANE_BODY_DEPTH`` beats are
+counted, so the FIFO never overflows. A refused beat waits in the ingress
+skid. C must be large enough that a refusal never leaves the merge without
+work while the input keeps up.
+
+Cycles count from the one in which the aligner takes a packet's first beat.
+The first body beat is emitted in cycle 1, or in cycle 2 with a pop of 64
+bytes or more, and the header reaches the merge in cycle
+``LANE_HEADER_STAGE`` = 11. With a push of 64 bytes or more the merge sends
+a beat of header alone first and pops the first body beat in cycle 12. We
+size C from two cases:
+
+* Long packets back to back. With a pop below 64 and a push of 64 or more,
+  a body beat is counted from cycle 2 to cycle 12 of its packet and the
+  beats after it keep that distance, so 11 beats are counted in every cycle
+  and C must be at least 12. With 11 the aligner refuses one beat a packet,
+  and 1,500-byte packets with pop 50 under push 74 leave one every 25 cycles
+  instead of 24.
+* Refill after an egress stall. While ``egr_ready`` is low the aligner fills
+  the credit. Afterwards it takes one beat for each pop and is refused in
+  every cycle in which the merge pops nothing (a beat of header alone or of
+  leftover bytes). Let a packet's first beat be refused in cycle t - 1 and
+  taken in cycle t. The C beats counted in cycle t - 1 keep the merge busy
+  up to cycle t + C - 2, and the packet's own E egress beats up to
+  t + C + E - 2. The next packet's first beat is taken in cycle t + I, I
+  being the packet's ingress beats, and its header arrives in cycle
+  t + I + 11. No idle cycle needs t + I + 11 <= t + C + E - 1, that is
+  C >= 12 + I - E. A pop of up to 96 bytes can leave a packet two egress
+  beats short of its ingress beats (one with a push of 64 or more), so C
+  must be at least 14.
+
+``LANE_BODY_DEPTH`` = ``LANE_HEADER_STAGE`` + 1 + ``LANE_POP_BEATS`` = 14,
+where ``LANE_POP_BEATS`` = 2 is a 96-byte pop in beats, and 16 with the table
+fallback (L = 16). Several packets in a row that each bring more ingress
+beats than they send make the lane ingress-bound, and its egress then idles
+in any case. The credit covers the shortfall of one such packet after a
+refill, not the sum of several.
 
 Floorplan
 ---------
@@ -654,13 +687,14 @@ pins. Partitions are tested where they stand, by the top's bench.
 
 * Bench runs: the workload (back-to-back 144-byte frames with a 74-byte IPv6
   VXLAN push on every lane), random ``ing_valid`` and ``egr_ready`` patterns,
-  back-to-back one-beat packets, pops of 64 to 96 bytes with ingress gaps of 0
-  to 8 cycles, back-to-back configuration packets under full traffic,
-  templates rewritten while ``egr_ready`` toggles, every drop case, planted
-  single and double errors, reset in mid-traffic at 32 cycles from a random
-  start state with a transfer in the first cycle after it, a lane held with a
-  released template (counter 9), and packets sent after a write's reply on
-  lane 0 and another lane.
+  back-to-back one-beat packets, long packets at one beat per cycle each way,
+  back to back and refilling after egress stalls, pops of 64 to 96 bytes with
+  ingress gaps of 0 to 8 cycles, back-to-back configuration packets under
+  full traffic, templates rewritten while ``egr_ready`` toggles, every drop
+  case, planted single and double errors, reset in mid-traffic at 32 cycles
+  from a random start state with a transfer in the first cycle after it, a
+  lane held with a released template (counter 9), and packets sent after a
+  write's reply on lane 0 and another lane.
 * RTL assertions: the table round trip of exactly ``TABLE_RTT`` cycles, no
   lookup and write in one SRAM cycle, and the lane latency. A deliberate fault
   shows each assertion firing once.
@@ -710,6 +744,10 @@ RTL
   stages. The transfer's 64 AND gates and the hold cells behind them missed
   setup by 208.0 ps in flat timing of top-62, and top-80 reads -26.4 ps (Pin
   registers of the top's counters).
+* 211693e. The lane's body FIFO and credit hold 14 beats, where they held
+  11 (Body FIFO depth). The testbench's rate run read one 1,500-byte packet
+  with pop 50 under push 74 every 25 cycles instead of 24, and an idle
+  cycle after a 20-cycle egress stall (Design review B1).
 
 Floorplan and regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -849,7 +887,6 @@ were brought to them:
 * Scan. The chains are 93 a lane, 6 for the table and 60 for the top (438),
   from the first synthesis, where the plan still gave its estimates (76, 8
   and 58).
-* Body FIFO depth. The RTL has 11 entries at L = 14, where the plan gave 9.
 * Clock. The partitions' inputs keep 40 ps of hold in hand, as their
   constraints set, where the plan gave about 70 ps.
 * Partition ports. The table now gives the minimum delays as set, with the
