@@ -153,8 +153,19 @@ module capstan_encap
 
     if (lane == 0) begin : g_config
       logic pin_config;
+      logic pin_start;    // the pin's next beat starts a packet
 
-      assign pin_open = port_open[lane] && !ingress_hold;
+      // The decoder's hold closes the pin only between packets, so that a
+      // data packet already begun is never held behind a request.
+      assign pin_open = port_open[lane] && !(ingress_hold && pin_start);
+
+      always_ff @(posedge clk) begin
+        if (!north_reset_n[lane]) begin
+          pin_start <= 1'b1;
+        end else if (pin_valid && pin_ready) begin
+          pin_start <= ing_last[lane];
+        end
+      end
 
       // The pins arrive late, so only the byte compare is done before the
       // skid and the first-beat qualification after it.

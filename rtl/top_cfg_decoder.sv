@@ -210,8 +210,8 @@ module top_cfg_decoder
     endcase
   end
 
-  // Lane 0's ingress is closed while a request is carried out, so that no data
-  // packet is taken in behind a configuration packet that has to wait.
+  // Lane 0's pin takes no new packet while a request is carried out, so that
+  // none is taken in behind a configuration packet that has to wait.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -104,6 +104,8 @@ module capstan_tb;
     longint beat_edge[3];
     longint last_edge;        // last ingress beat
     bit started;
+    bit found_empty;          // no data packet of its lane in flight at acceptance
+    bit offered_gapless;      // first beats offered back to back
   endclass
 
   class reply_expect;
@@ -174,6 +176,7 @@ module capstan_tb;
   longint reset_b = 0;
   int reset_length = RESET_CYCLES;
   int reset_request = 0;
+  bit strict_ingress = 1'b0;      // a data packet that found lane 0 empty is never held inside itself
 
   encap_model model;
   lane_state lanes[LANES];
@@ -293,6 +296,13 @@ module capstan_tb;
     record.accept_edge = edge_count;
     for (int i = 0; i < 3; i++) begin
       record.beat_edge[i] = -1;
+    end
+    record.found_empty = lanes[lane_index].expected.size() == 0 && lanes[lane_index].active == null;
+    record.offered_gapless = 1'b1;
+    for (int i = 1; i < min_int(3, packet.beats()); i++) begin
+      if (packet.gap[i] != 0) begin
+        record.offered_gapless = 1'b0;
+      end
     end
     if (packet.is_request) begin
       fail($sformatf("request %0d on lane %0d was taken as a data packet", packet.id, lane_index));
@@ -702,11 +712,20 @@ module capstan_tb;
                        lane.last_ready_low, record.beat_edge[0], record.beat_edge[1], record.beat_edge[2],
                        describe_expect(record), lane.previous == null ? "none" : describe_expect(lane.previous)));
       end
-      if (lane.prev_end < record.accept_edge) begin
-        empty_packets++;
-        if (edge_count - record.accept_edge > max_empty_latency) begin
-          max_empty_latency = int'(edge_count - record.accept_edge);
-        end
+    end
+
+    // A packet that found its lane empty is held to the limit whenever its
+    // source kept up, also where the block held its later beats back.
+    if (record.found_empty && record.offered_gapless && lane.last_ready_low < record.accept_edge) begin
+      empty_packets++;
+      if (edge_count - record.accept_edge > max_empty_latency) begin
+        max_empty_latency = int'(edge_count - record.accept_edge);
+      end
+      if (edge_count - record.accept_edge > LATENCY_LIMIT) begin
+        fail($sformatf("lane %0d packet %0d found the lane empty, accepted at edge %0d, left at edge %0d, latency %0d, limit %0d (ingress beats at edges %0d %0d %0d)\n%s",
+                       lane_index, record.id, record.accept_edge, edge_count, edge_count - record.accept_edge,
+                       LATENCY_LIMIT, record.beat_edge[0], record.beat_edge[1], record.beat_edge[2],
+                       describe_expect(record)));
       end
     end
   endfunction
@@ -983,6 +1002,11 @@ module capstan_tb;
     check_reset_window();
 
     if (accepting()) begin
+      if (strict_ingress && s_ing_valid[0] && !s_ing_ready[0] && lanes[0].receiving != null
+          && lanes[0].receiving.found_empty) begin
+        fail($sformatf("ing_ready[0] low at beat %0d of packet %0d, which found lane 0 empty",
+                       lanes[0].beat, lanes[0].receiving.id));
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (s_ing_valid[lane] && s_ing_ready[lane]) begin
           ingress_beat(lane);
@@ -1862,6 +1886,97 @@ module capstan_tb;
     check_counters();
   endtask
 
+  // REQUESTS AMONG DATA PACKETS
+  // Entries 800 to 831 and templates 100 to 107 take the writes, and no data
+  // packet uses them.
+  function automatic tx_packet request_of_kind(int kind);
+    case (kind)
+      0: return make_request(OP_WRITE_ENTRY, random_range(800, 831), {8'($urandom), wild_action(random_range(0, 3))});
+      1: return make_request(OP_WRITE_RAW, random_range(800, 831), secded_encode(wild_action(random_range(0, 3))));
+      2: return make_request(OP_WRITE_TEMPLATE, 8 * random_range(100, 107) + random_range(0, 5), random_word());
+      3: return make_request(OP_READ_COUNTER, COUNTERS * random_range(0, LANES - 1) + random_range(0, 6), random_word());
+      4: return make_request(random_range(5, 255), random_range(0, 1023), random_word());
+      5: return make_short_request(OP_WRITE_ENTRY, random_range(800, 831), {8'h00, wild_action(0)}, random_range(18, 33));
+      default: return make_request(OP_WRITE_TEMPLATE, 8 * random_range(100, 107) + random_range(0, 5), random_word(),
+                                   random_range(65, 250));
+    endcase
+  endfunction
+
+  task automatic wait_lane_empty(int lane_index);
+    int guard;
+    guard = 0;
+    while (lanes[lane_index].queue.size() != 0 || lanes[lane_index].current != null
+           || lanes[lane_index].expected.size() != 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > STUCK_CYCLES) begin
+        fail($sformatf("lane %0d did not empty in %0d cycles", lane_index, guard));
+      end
+    end
+  endtask
+
+  // Data packets on lane 0 right behind requests, and behind requests that
+  // wait for the decoder. Each finds the lane empty, so it must be taken
+  // without a pause and leave within the latency limit.
+  task automatic test_requests();
+    byte_t row[ROW_BYTES];
+    action_t action;
+    tx_packet packet;
+    int kinds;
+    int count;
+    int length;
+
+    // entries 600 to 615 on templates 0 to 3, entry 616 with no push
+    entry_pool.delete();
+    setup_tunnels(4, 16, 600);
+    action = tunnel_action(4, KIND_NONE, 1'b0, 1'b0, 1, 0, row);
+    write_template(4, row);
+    action.push = 7'd0;
+    write_entry(616, action);
+    entry_pool.push_back(616);
+    wait_replies();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_ready(lane, READY_HIGH);
+    end
+    strict_ingress = 1'b1;
+
+    // one or two requests of each kind, then a 200-byte packet with pop 96
+    // on the entry with no push, each offered in the cycle after the last
+    kinds = 7;
+    for (int first = 0; first < kinds; first++) begin
+      for (int second = -1; second < kinds; second++) begin
+        send(0, request_of_kind(first));
+        if (second >= 0) begin
+          send(0, request_of_kind(second));
+        end
+        send(0, make_data(0, 616, 200, 96));
+        wait_lane_empty(0);
+        wait_replies();
+        cycles(4);
+      end
+    end
+
+    // random mixes, the requests of one round still in the decoder as the
+    // next begins
+    for (int round = 0; round < 300; round++) begin
+      wait_lane_empty(0);
+      count = random_range(0, 3);
+      for (int i = 0; i < count; i++) begin
+        packet = request_of_kind(random_range(0, kinds - 1));
+        packet.gap[0] = chance(70) ? 0 : random_range(1, 4);
+        send(0, packet);
+      end
+      count = chance(20) ? 2 : 1;
+      for (int i = 0; i < count; i++) begin
+        length = random_range(1, 600);
+        packet = make_data(0, random_entry(), length, random_range(0, min_int(96, length - 1)));
+        packet.gap[0] = chance(70) ? 0 : random_range(1, 4);
+        send(0, packet);
+      end
+    end
+    check_counters();
+  endtask
+
   // Shapes with a 96-byte push whose patched fields between them show every
   // action bit that a lane reads: 0 and 1 VXLAN, 2 and 3 MPLS over UDP, 4 and
   // 5 GRE, 6 MPLS over GRE, 7 MPLS over Ethernet (IPv6 on odd shapes up to 5).
@@ -2524,7 +2639,11 @@ module capstan_tb;
       "random": test_random();
       "gaps": test_gaps();
       "one_beat": test_one_beat();
-      "config": test_config_load();
+      "config": begin
+        test_config_load();
+        test_requests();
+      end
+      "requests": test_requests();
       "ecc": test_ecc();
       "drops": test_drops();
       "reset": test_reset();
