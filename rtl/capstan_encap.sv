@@ -34,6 +34,7 @@ module capstan_encap
   logic [LANES-1:0] north_reset_n;
   logic [LANES-1:0] south_reset_n;
   logic [LANES-1:0] port_open;
+  logic [LANES-1:0] egress_open;
 
   // lane side of the retiming skids
   logic [LANES-1:0]     lane_ing_valid;
@@ -139,7 +140,8 @@ module capstan_encap
     .table_reset_n (table_reset_n),
     .north_reset_n (north_reset_n),
     .south_reset_n (south_reset_n),
-    .port_open     (port_open)
+    .port_open     (port_open),
+    .egress_open   (egress_open)
   );
 
   // INGRESS RETIMING
@@ -411,7 +413,9 @@ module capstan_encap
 
   // EGRESS RETIMING
   // The egress skids are reset with the top and see no beat before the lanes
-  // leave reset, so egr_valid needs no port enable.
+  // leave reset, so egr_valid needs no port enable. Their ready is closed
+  // while they are in reset, because a lane enters reset a cycle later and
+  // still offers beats in the first two cycles of theirs.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_egress
     if (lane > 0) begin : g_data
       assign egress_valid[lane] = lane_egr_valid[lane];
@@ -426,6 +430,7 @@ module capstan_encap
     ) u_skid (
       .clk       (clk),
       .rst_n     (south_reset_n[lane]),
+      .open      (egress_open[lane]),
       .scan_en   (scan_en),
       .in_valid  (egress_valid[lane]),
       .in_ready  (egress_ready[lane]),
@@ -603,5 +608,39 @@ module capstan_encap
     .tbl_drained    (drained[3]),
     .evt_drop       (drop[3])
   );
+
+  // ASSERTIONS
+  // No ready that faces a pin or a partition is high in a cycle in which the
+  // logic behind it is in reset. A lane registers its reset once more, so
+  // lane_reset_held stands for that register. The check waits until the
+  // reset has been low for RESET_ARM cycles in a row, since the reset
+  // registers start at any value. Only the check reads reset_history,
+  // lane_reset_held and reset_seen.
+  localparam int RESET_ARM = 4;
+  logic [RESET_ARM-1:0] reset_history = '1;   // north_reset_n[0] of the last cycles, newest in bit 0
+  logic [LANES-1:0]     lane_reset_held;
+  logic                 reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[RESET_ARM-2:0], north_reset_n[0]};
+    lane_reset_held <= lane_reset_n;
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset_seen && !north_reset_n[lane]) begin
+        assert (!ing_ready[lane])
+          else $error("ing_ready high while the ingress skid behind it is in reset");
+      end
+      if (reset_seen && !lane_reset_held[lane]) begin
+        assert (!lane_ing_ready[lane])
+          else $error("a lane's ingress ready high while the lane is in reset");
+      end
+      if (reset_seen && !south_reset_n[lane]) begin
+        assert (!lane_egr_ready[lane])
+          else $error("a lane's egress ready high while the egress skid behind it is in reset");
+      end
+    end
+  end
 
 endmodule

@@ -42,8 +42,10 @@ module encap_lane
   assign scan_out = '0;
 
   // RESET
-  // The partition registers the reset once more. Ingress stays closed until the
-  // first cycle out of reset, because the skid's ready is high while it resets.
+  // The partition registers the reset once more. Ingress is closed in every
+  // cycle of that register's reset and in the first cycle after it, because
+  // the skid's ready is high while it resets. running takes the pin as well,
+  // so that it falls in the register's first cycle of reset.
   logic reset_n;
   logic running;
 
@@ -52,7 +54,7 @@ module encap_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !rst_n) begin
       running <= 1'b0;
     end else begin
       running <= 1'b1;

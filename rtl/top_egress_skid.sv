@@ -5,6 +5,7 @@ module top_egress_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             open,          // beats may be taken, low while rst_n is
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -29,8 +30,8 @@ module top_egress_skid #(
 
   logic [SELECT_COPIES-1:0] slice_select;   // entry of the oldest beat, per slice
 
-  assign in_ready = !full;
-  assign push = in_valid && !full;
+  assign in_ready = !full && open;
+  assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
 
   // CONTROL

@@ -177,6 +177,7 @@ module capstan_tb;
   int reset_length = RESET_CYCLES;
   int reset_request = 0;
   bit strict_ingress = 1'b0;      // a data packet that found lane 0 empty is never held inside itself
+  bit offer_in_reset = 1'b0;      // beats offered and egr_ready as set on every lane during a reset
 
   encap_model model;
   lane_state lanes[LANES];
@@ -880,10 +881,10 @@ module capstan_tb;
     if (edge_count < 2 || reset_a == 0) begin
       return;
     end
-    if (cycle >= reset_a + 3 && (reset_b == 0 || cycle <= reset_b + 3)) begin
-      if (s_ing_ready != '0 || s_egr_valid != '0) begin
-        fail($sformatf("in reset (cycle %0d, A %0d, B %0d) ing_ready %b egr_valid %b", cycle, reset_a,
-                       reset_b, s_ing_ready, s_egr_valid));
+    if (reset_b == 0 || cycle <= reset_b + 3) begin
+      if (cycle >= reset_a + 1 && s_ing_ready != '0 || cycle >= reset_a + 2 && s_egr_valid != '0) begin
+        fail($sformatf("in reset (cycle %0d, A %0d, B %0d) ing_valid %b ing_ready %b egr_valid %b", cycle,
+                       reset_a, reset_b, s_ing_valid, s_ing_ready, s_egr_valid));
       end
     end
     if (reset_b != 0 && cycle == reset_b + 4 && s_ing_ready != '1) begin
@@ -947,10 +948,12 @@ module capstan_tb;
           last[lane_index] = lane.offer_last;
           meta[64 * lane_index +: 64] = lane.offer_meta;
         end
+      end else if (offer_in_reset && reset_a != 0) begin
+        valid[lane_index] = 1'b1;
       end
 
       // egr_ready
-      case (driving() ? lane.ready_mode : READY_RANDOM)
+      case (driving() || offer_in_reset ? lane.ready_mode : READY_RANDOM)
         READY_HIGH: ready[lane_index] = 1'b1;
         READY_LOW: ready[lane_index] = 1'b0;
         READY_RANDOM: ready[lane_index] = !chance(driving() ? lane.ready_low_percent : 50);
@@ -2292,6 +2295,31 @@ module capstan_tb;
     check_counters();
   endtask
 
+  // Traffic on every lane with egr_ready high into a reset, and a beat
+  // offered on every lane in every cycle of it, so that a port left open
+  // while the logic behind it resets takes one.
+  task automatic test_reset_ports();
+    entry_pool.delete();
+    setup_tunnels(8, 32);
+    wait_replies();
+    offer_in_reset = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_ready(lane, READY_HIGH);
+      end
+      gap_percent = 0;
+      start_traffic(STYLE_RANDOM);
+      cycles(random_range(100, 400));
+      if (round % 2 == 1) begin
+        void'(read_counter(random_range(0, LANES - 1), CNT_IN_PACKETS, READ_ANY));
+        cycles(random_range(0, 3));
+      end
+      reset_pulse(RESET_CYCLES);
+      wait_out_of_reset();
+    end
+    check_counters();
+  endtask
+
   task automatic test_drain();
     byte_t row[ROW_BYTES];
     action_t action;
@@ -2646,7 +2674,11 @@ module capstan_tb;
       "requests": test_requests();
       "ecc": test_ecc();
       "drops": test_drops();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        test_reset_ports();
+      end
+      "reset_ports": test_reset_ports();
       "drain": test_drain();
       "order": test_order();
       "kinds": test_kinds();

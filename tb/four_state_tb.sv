@@ -174,8 +174,9 @@ module four_state_tb;
   end
 
   // UNKNOWN CHECKS
-  // Sampled in mid-cycle. The ports must be known from edge A + 3 (the
-  // specification's reset window), the partition pins once reset is over.
+  // Sampled in mid-cycle. The ports must be known from the start of the
+  // specification's reset window (ing_ready in cycle A + 1, egr_valid in
+  // A + 2, with A edge 1), the partition pins once reset is over.
 
   function automatic void fail(string name, logic [LANES-1:0] value, int width);
     string bits = $sformatf("%b", value);
@@ -194,8 +195,10 @@ module four_state_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (edge_count >= 4) begin
+    if (edge_count >= 2) begin
       check("ing_ready", ing_ready, LANES);
+    end
+    if (edge_count >= 3) begin
       check("egr_valid", egr_valid, LANES);
       for (int lane = 0; lane < LANES; lane++) begin
         if (egr_valid[lane] === 1'b1 && $isunknown(egr_last[lane])) begin
