@@ -110,10 +110,11 @@ MAC's stream logic included. The chip must reset them together with the block.
 * ``rst_n`` is synchronous and active low, and must stay low for at least 32
   cycles of ``clk``, with the clock running.
 * The top registers ``rst_n`` twice before it reaches the partitions, which
-  register it once more, so ``ing_ready`` and ``egr_valid`` are low from cycle
-  A + 3 at the latest, where A is the first edge that samples ``rst_n`` low.
-  ``ing_ready`` is high again in cycle B + 4, where B is the first edge that
-  samples it high (Capstan-ENCAP interface, Reset).
+  register it once more. ``ing_ready`` is low from cycle A + 1, where A is
+  the first edge that samples ``rst_n`` low, and ``egr_valid`` from cycle
+  A + 2, so no beat is accepted while the registers behind the pins are in
+  reset. ``ing_ready`` is high again in cycle B + 4, where B is the first
+  edge that samples it high (Capstan-ENCAP interface, Reset).
 * A reset clears the valid bits of the pipelines and skids, restores the
   response credits and clears the counters. Frames in flight are discarded
   at both edges. The packet buffer must start again at a packet boundary, and
@@ -145,9 +146,16 @@ opcode  operation                   reply data
   address). A request with a non-zero status changes nothing.
 * Replies leave between data packets, never inside one, in the order of
   their requests. The MAC side must pass them to the switch's control path.
-* The block spaces its own writes at least 8 cycles apart and holds lane 0's
-  ingress while a write waits, so software need not pace its requests. A
-  write takes effect before its reply is sent.
+* The block carries out one request at a time and spaces its own writes at
+  least 8 cycles apart, so software need not pace its requests. A write
+  takes effect before its reply is sent.
+* Lane 0's ingress is held only between packets, while the block carries
+  out a request. ``ing_ready[0]`` is then low wherever the next beat would
+  start a packet, for 16 cycles after the edge that accepts the request's
+  last beat if it is a write that is carried out and 8 cycles for any other
+  request, starting later if the request waits for the one before it
+  (Capstan-ENCAP interface, Writes). A packet already begun is never held,
+  and no packet is taken in behind a request that waits.
 
 Scan
 ----

@@ -265,8 +265,19 @@ their requests.
 Writes
 ------
 
-The decoder issues writes at least 8 cycles apart, and holds lane 0's ingress
-while a write waits. A write takes effect before its reply is sent.
+The decoder carries out one request at a time and issues writes at least 8
+cycles apart. A write takes effect before its reply is sent.
+
+Lane 0's ingress is held only between packets. While the decoder carries out
+a request, ``ing_ready[0]`` is low in every cycle in which the next beat at
+the pin would start a packet, and a packet whose first beat has been
+accepted is never held for a request. If the edge that accepts the
+request's last beat is p, the hold starts in cycle p + 1, or later if the
+request waits in lane 0's ingress. It lasts through the cycle in which the
+decoder hands the reply on, which makes 16 cycles for a table, raw or
+template write that is carried out and 8 cycles for any other request, more
+only while the reply waits for room behind earlier replies. A request that
+finds the decoder busy therefore waits with no packet taken in behind it.
 
 * A data packet accepted on any lane after the reply to a write has left
   lane 0 sees the new word. One accepted before that may see the old or the
@@ -352,8 +363,10 @@ stream logic included. ``rst_n`` must stay low for at least 32 cycles. Let
 ``A`` be the first edge that samples ``rst_n`` low and ``B`` the first edge
 after it that samples it high.
 
-* ``ing_ready`` and ``egr_valid`` are low on every lane from cycle A + 3 at
-  the latest until cycle B + 3 inclusive.
+* ``ing_ready`` is low on every lane from cycle A + 1 and ``egr_valid`` from
+  cycle A + 2, both until cycle B + 3 inclusive. No beat is accepted in a
+  cycle in which the logic behind the pin is in reset, and the same holds
+  at the partitions' ports.
 * In cycle B + 4 ``ing_ready`` is high on every lane, and a beat offered then
   is accepted.
 * Beats in flight at the reset are discarded at both edges. The packet
