@@ -2459,6 +2459,24 @@ module capstan_tb;
       quiesce();
     end
     $display("hold sweep: %0d packets fill the held lane", full);
+
+    // Counter 9 of each lane but lane 0, whose held egress would keep the
+    // replies back, reads 0 while the lane holds lookups from before a table
+    // write and 1 once they have left.
+    for (int lane = 1; lane < LANES; lane++) begin
+      set_ready(lane, READY_LOW);
+      for (int i = 0; i < 60; i++) begin
+        send(lane, make_data(lane, 8, random_range(1, 64), 0));
+      end
+      cycles(200);
+      write_entry(8, entry_action[8]);
+      wait_replies();
+      packet = read_counter(lane, CNT_DRAINED, READ_VALUE, 48'd0);
+      wait_reply(packet);
+      quiesce();
+      packet = read_counter(lane, CNT_DRAINED, READ_VALUE, 48'd1);
+      wait_reply(packet);
+    end
     check_counters();
   endtask
 
