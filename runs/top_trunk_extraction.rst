@@ -141,3 +141,143 @@ from y 26.5 to 412.3 um and met timing by chance of placement. The RTL
 change waits for a placement of the counters that keeps each counter's
 bits together (the event register for the egress byte count is the only
 stage between the egress skid and the adder).
+
+Trunk on M8 and M9, trials top-105 to top-112
+---------------------------------------------
+
+The starting point was trial E1: a trunk of 0.032 um wire on M6 and M7 with
+SLVT repeaters (``INVx13_ASAP7_75t_SL``, tap buffers ``BUFx24_ASAP7_75t_SL``)
+and the table's branch at 150 um steps. The two extractions then agreed
+(flow setup -41.4 ps, sign-off -39.6 ps), but the clock report failed five
+limits. The table's tap came 35 to 49 ps after the lanes', and the east arm
+11.6 ps after the west one, because the table's first repeater hung on the
+centre's net 28 um beyond the east point.
+
+Cause
+~~~~~
+
+* A lane's path from the centre is about 360 um in three stages, the
+  table's about 513 um in four stages and an inverter at its pin. On M7 a
+  stage of 128 um takes about 40 ps at SS, so the table's tap cannot come
+  with the lanes' on the same wire.
+* The kit's rules give M8 and M9 one width, 0.04 um, the least width.
+  Routed there at double spacing the trunk extracts to about 9 ohm and
+  0.08 fF per um (``clock_trunk_west_out``: 262 um, 20.2 fF, 2.7 kohm with
+  its via stacks), against 12.5 ohm and 0.15 fF on M7, and both
+  extractions read the same wire.
+* Per-net layers above M7 need laypnr's ``set_routing_layers -clock``, and
+  that range also sets how the estimates price every clock net that reaches
+  no register. The platform gives M8 and M9 neither resistance nor
+  capacitance, so in top-105 and top-106 the tree step estimated the taps
+  45 to 105 ps early. The decoder's gated tree then looked shallow and stayed
+  on its ordinary root, and the top's registers spread over 110.1 ps.
+* Input hold at the ports has no reconvergence credit, so each stage of the
+  trunk adds the gap between its early and late delay, 22 to 28% of the
+  stage in both timers (derates, slews and the wires' coupling). A trunk
+  that is quicker in time leaves less of it: top-109 to top-112, with taps
+  35 to 55 ps earlier than top-107, read 23 to 27 ps better hold in the
+  flow.
+
+Fix
+~~~
+
+* Every trunk net runs on M8 and M9 at 0.04 um with double spacing
+  (``TOP_TRUNK_LAYERS``, ``TOP_TRUNK_WIDTH``).
+* The table's branch leaves the climb at the centre through an inverter of
+  its own, so its first stage runs beside the centre inverter instead of
+  after it, and three repeaters keep the clock's sense (``TOP_TABLE_STEP``
+  190). Its last leg into the pin is 140 um (``TOP_TABLE_TAIL``), because the
+  table's registers stood 326.1 ps below a pin fed over a leg of 171 um.
+* The top's estimates read ``flow/scripts/top_layer_rc.tcl``, which gives
+  M8 and M9 the rules' resistance and the extracted capacitance.
+* The early roots stay at the H's west and east points. Moved onto the
+  climb beside the centre (top-108), they loaded it, and lane 0's tap came
+  20 ps later.
+
+Trials
+~~~~~~
+
+All trials start from the placement of E1 and rerun the tree step onwards.
+Taps, insertion and skew are the clock report at SS on the flow's
+extraction. Flow figures are the final report, sign-off figures
+``signoff run ... --only slack`` (worst setup and worst hold over the
+corners, with the ends that miss hold at FF where they were counted). Hold cells are the share of cell area in
+the final report.
+
+=======  ===========================================================
+trial    trunk
+=======  ===========================================================
+E1       M6/M7 at 0.032 um, table branch on the centre's net, 4 steps
+         and a tap inverter
+top-105  as E1, an inverter beside the centre drives the table's branch
+         (4 steps) on M8/M9
+top-106  as top-105 with the whole trunk on M8/M9
+top-107  top-105 with M8/M9 values in the estimates
+top-108  top-107 with the early roots on the climb
+top-109  whole trunk on M8/M9, table branch from the climb through an
+         inverter, 3 equal steps of 171 um, estimates as top-107
+top-110  as top-109, table branch straight on the climb's net, 4 steps
+top-111  as top-109, last leg 140 um (committed)
+top-112  as top-109, last leg 120 um
+=======  ===========================================================
+
+=======  ============  ======  =========  ========  ==============  ======================  ======
+trial    taps (ps)     spread  insertion  top skew  flow setup,     sign-off setup, hold    hold
+                                                    hold (ps)       (ps, ends at FF)        cells
+=======  ============  ======  =========  ========  ==============  ======================  ======
+E1       292.1-341.5   49.4    663.2      65.8      -39.6, -53.3    -39.6, -56.0            13.56%
+top-105  293.4-302.9   9.5     694.3      110.1     -53.4, -52.5    --                      13.21%
+top-106  230.6-267.7   37.1    610.6      83.1      -74.5, -2.1     --                      12.63%
+top-107  294.2-300.4   6.2     623.6      36.9      -27.5, -87.4    -27.7, -85.5            13.71%
+top-108  301.4-314.8   13.4    635.3      39.5      -30.0, -82.2    --                      13.13%
+top-109  240.0-246.8   6.8     572.9      37.8      -15.2, -60.5    -17.6, -58.9 (3,135)    13.08%
+top-110  258.0-266.1   8.1     584.8      33.5      -21.1, -63.0    -31.5, -87.9 (3,071)    13.25%
+top-111  238.6-244.2   5.6     569.4      35.7      -24.5, -61.8    -30.0, -53.4 (1,776)    13.49%
+top-112  239.4-247.2   7.8     571.8      36.4      -12.1, -64.8    -19.3, -61.6 (3,207)    13.33%
+=======  ============  ======  =========  ========  ==============  ======================  ======
+
+In top-111 every limit of the clock report is met::
+
+    tap spread                       5.6 ps  limit   15.0 ps  pass
+    insertion, pin to tap          244.2 ps  limit  324.0 ps  pass
+    insertion, tap to register     325.3 ps  limit  326.0 ps  pass
+    insertion, root to register    347.5 ps  limit  437.4 ps  pass
+    insertion, pin to register     569.4 ps  limit  650.0 ps  pass
+    skew in top                     35.7 ps  limit   60.0 ps  pass
+
+Its sign-off misses setup at SS by 30.0 ps on 2,217 ends (worst from ``ing_keep`` into
+the skid of ``g_ingress[3]``) and hold by 50.9 ps at SS (111 ends), 53.4 ps
+at TT (169) and 51.9 ps at FF (1,776), worst from ``ing_data`` into the
+skids' spare registers. E1 missed hold by 23.1 ps at SS, 43.3 ps at TT and
+56.0 ps at FF, so the worst hold is 2.6 ps better and the SS miss 27.8 ps
+worse. The flow and sign-off agree within 9 ps on both checks, and no
+``egr_ready`` path is among sign-off's worst. Top-109, top-111 and top-112
+differ in the table's last leg alone, yet their sign-off figures range from
+-17.6 to -30.0 ps in setup and -53.4 to -61.6 ps in hold. Top-111 was kept
+for its hold and its tap spread, top-112 reads 10.7 ps better in setup. Repeated from the committed scripts (commit
+6ae2845), top-111 gave the same final summary and clock report figure for
+figure.
+
+What failed or was left
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* top-105 and top-106 had no layer values for M8 and M9 in the estimates
+  (Cause, above). Top-106 showed how far a trunk on M8 and M9 can go: lanes
+  within 3.5 ps and hold at -2.1 ps in the flow, with the top's registers
+  unbalanced.
+* top-108 moved the early roots onto the climb; tap spread 13.4 ps and no
+  gain in hold.
+* top-109 missed the tap to register limit by 0.1 ps (326.1 ps, the table).
+* top-110 met every clock limit, but the climb's net carried the table's
+  first 128 um and every tap came about 20 ps later, and sign-off read
+  hold 25 ps worse than the flow on the ingress spare registers.
+* The routed clock trees below the roots also take M8 and M9 now (164 of
+  their nets in top-111), since the clock range reaches there. Both
+  extractions read those wires alike, and no limit changed, but the trees'
+  layers were not chosen.
+* Input hold stays open. In top-109 the worst end captured on a register
+  33 ps after the reference register at FF (within-unit spread of the
+  ingress skid's gated tree), and the derates add about 35 ps on clock paths
+  of 350 ps that get no reconvergence credit. The hold repair stops short of
+  these ends with hold cells at 13.5% of cell area.
+* The whole sign-off was not run on any of these layouts.
