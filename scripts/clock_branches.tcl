@@ -34,13 +34,18 @@ if {$keepout eq ""} {
 }
 row keepout [microns [$keepout xMin]] [microns [$keepout yMin]] [microns [$keepout xMax]] [microns [$keepout yMax]]
 
-set branch_point [$block findInst $::env(BRANCH_POINT)]
-if {$branch_point eq "NULL"} {
-  puts "clock_branches: no branch point $::env(BRANCH_POINT)"
-  exit 1
+# The lanes' arms split at the centre inverter, and the table's branch
+# leaves the climb beside it through a driver of its own. Lengths count from
+# whichever of the two a path passes.
+foreach point $::env(BRANCH_POINT) {
+  set branch_point [$block findInst $point]
+  if {$branch_point eq "NULL"} {
+    puts "clock_branches: no branch point $point"
+    exit 1
+  }
+  lassign [centre [$branch_point getBBox]] centre_x centre_y
+  row branch_point $point [microns $centre_x] [microns $centre_y]
 }
-lassign [centre [$branch_point getBBox]] centre_x centre_y
-row branch_point $::env(BRANCH_POINT) [microns $centre_x] [microns $centre_y]
 
 # PARTITIONS
 # The gap to the keep-out is the larger of the horizontal and vertical
@@ -116,7 +121,7 @@ foreach name $partitions {
         incr from_point $step
       }
     }
-    if {$cell eq $::env(BRANCH_POINT)} {
+    if {$cell in $::env(BRANCH_POINT)} {
       set past_point 1
     }
     set previous $point

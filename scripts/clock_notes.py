@@ -106,7 +106,8 @@ def read_branches(path):
         elif kind == "keepout" and len(row) == 5:
             figures["keepout"] = [number(value, path, row) for value in row[1:]]
         elif kind == "branch_point" and len(row) == 4:
-            figures["point"] = (row[1], number(row[2], path, row), number(row[3], path, row))
+            figures.setdefault("points", []).append((row[1], number(row[2], path, row), number(row[3], path, row)))
+            figures["point"] = figures["points"][0]
         elif kind == "partition" and len(row) == 8:
             figures["partitions"][row[1]] = [number(value, path, row) for value in row[3:]]
         elif kind == "branch" and len(row) == 7:
@@ -313,6 +314,13 @@ def skew_name(name):
     return "among the top's registers" if level == "top" else f"within {level_name(level)}"
 
 
+def table_start(branches):
+    points = branches.get("points", [])
+    if len(points) < 2:
+        return ""
+    return f", leaves the climb through ``{points[1][0]}`` (x = {ps(points[1][1])} um),"
+
+
 def known_risk(clock, flat, branches):
     keep = branches["keepout"]
     point_name, point_x, point_y = branches["point"]
@@ -328,7 +336,7 @@ def known_risk(clock, flat, branches):
                   f"({ps(gaps[nearest[1]])} um).")
     lines += para(f"The lanes' branches leave the tree's branch point ``{point_name}`` (x = {ps(point_x)} um) "
                   f"and run {ps(min(lanes_from_point))} to {ps(max(lanes_from_point))} um to their taps. The table's "
-                  f"branch is off that symmetry and runs {ps(table_from_point)} um, and its tap arrives at "
+                  f"branch is off that symmetry{table_start(branches)} and runs {ps(table_from_point)} um, and its tap arrives at "
                   f"{ps(taps['u_table'])} ps at SS against {ps(min(taps[lane] for lane in LANES))} to "
                   f"{ps(max(taps[lane] for lane in LANES))} ps for the lanes.")
     lines += para("Lane 3 and the table carry the lookup round trip of lane 3, the request from the lane's "
