@@ -205,6 +205,20 @@ top-103     top           final       -134.4  -3691   +0.2     --        0    --
 lane-32     encap_lane    whole run   +1.4    0       +6.3     --        ok   11,551  66,480
 table-29    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
 top-104     top           whole run   -52.8   -37610  -61.8    --        ok   9,994   69,991
+top-105     top           final       -53.4   --      -52.5    --        0    --      --
+top-106     top           final       -74.5   --      -2.1     --        0    --      --
+top-107     top           final       -27.5   --      -87.4    --        0    --      --
+top-108     top           final       -30.0   --      -82.2    --        0    --      --
+top-109     top           final       -15.2   --      -60.5    --        0    --      --
+top-110     top           final       -21.1   --      -63.0    --        0    --      --
+top-111     top           final       -24.5   --      -61.8    --        0    --      --
+top-112     top           final       -12.1   --      -64.8    --        0    --      --
+lane-33     encap_lane    final       +2.4    0       +2.9     --        0    12,369  69,876
+top-113     top           final       -21.8   -569    -84.4    --        0    9,712   64,066
+top-113     top           sign-off    +0.6    0       -87.8    --        --   9,712   64,066
+top-114     top           final       -48.0   -1009   +1.6     --        0    9,931   67,782
+top-114     top           sign-off    -63.2   --      -43.5    --        --   9,931   67,782
+top-115     top           final       -81.2   -30046  -0.7     --        0    10,527  77,211
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -293,6 +307,13 @@ Records
   start, on an assertion armed before the first reset (commit 219bdb0).
 * ci-18 is the CI dry run of commit 4306ceb on a clean clone: exit 0 in
   1,135 s; its clock report meets every limit.
+* ``top_trunk_extraction.rst``, section "Trunk on M8 and M9": trials
+  top-105 to top-112, a trunk of least-width wire on M8 and M9 (top-111
+  kept, commit 6ae2845; sign-off rows there are ``--only slack``).
+* ``lane_rate_ports.rst``: the lane's body credit, lane 0's hold between
+  packets, the readies closed in reset and the new trunk in one layout run
+  (lane-33, top-113 and top-116, commit 1b83cbc), and trials top-114 and
+  top-115 (not kept).
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat
