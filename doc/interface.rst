@@ -88,7 +88,8 @@ pins                     registers of the top
                          register
 ``ing_ready``            the skid's spare flag, gated by the registered
                          port enable of reset and, on lane 0, the decoder's
-                         registered hold
+                         registered hold and the pin's start-of-packet
+                         register
 ``egr_ready``            the egress skid's valid flags and read selects, and
                          the egress counter's transfer register
 ``egr_valid``            the egress skid's valid flag
