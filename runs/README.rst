@@ -219,6 +219,11 @@ top-113     top           sign-off    +0.6    0       -87.8    --        --   9,
 top-114     top           final       -48.0   -1009   +1.6     --        0    9,931   67,782
 top-114     top           sign-off    -63.2   --      -43.5    --        --   9,931   67,782
 top-115     top           final       -81.2   -30046  -0.7     --        0    10,527  77,211
+top-116     top           final       -21.8   -569    -84.4    --        0    9,712   64,066
+lane-33     encap_lane    whole run   +3.5    0       +7.2     --        ok   12,369  69,876
+table-31    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-116     top           whole run   +0.6    0       -87.8    --        --   9,712   64,066
+top-117     top           final       -48.0   -1009   +1.6     --        0    9,931   67,782
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -309,11 +314,16 @@ Records
   1,135 s; its clock report meets every limit.
 * ``top_trunk_extraction.rst``, section "Trunk on M8 and M9": trials
   top-105 to top-112, a trunk of least-width wire on M8 and M9 (top-111
-  kept, commit 6ae2845; sign-off rows there are ``--only slack``).
+  taken into commit 6ae2845 and taken back in 3a77cea for the top's layer
+  limit; sign-off rows there are ``--only slack``).
+* ci-19 is the CI dry run of commit eba9289 on a clean clone: exit 0 in
+  1,057 s; its routed levels equal lane-33, table-31 and top-116.
 * ``lane_rate_ports.rst``: the lane's body credit, lane 0's hold between
-  packets, the readies closed in reset and the new trunk in one layout run
-  (lane-33, top-113 and top-116, commit 1b83cbc), and trials top-114 and
-  top-115 (not kept).
+  packets and the readies closed in reset in one layout run (lane-33 and
+  table-31, commit 1b83cbc), the trunk on M8 and M9 on that RTL (top-113,
+  and top-116, whose whole run failed the top's layer limit and was
+  stopped), trials top-114 and top-115, and top-117 (commit 3a77cea, the
+  trunk of top-101 again, the layout of top-114).
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat

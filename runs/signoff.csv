@@ -17,18 +17,18 @@ capstan_encap,wire_length_um,955735
 encap_lane,bench_lane_mpps,337.84
 encap_lane,bench_traffic_end_ns,3695.6
 encap_lane,bench_traffic_start_ns,735.6
-encap_lane,cell_area_um2,11550.5
+encap_lane,cell_area_um2,12368.7
 encap_lane,core_area_um2,36361.1
 encap_lane,die_area_um2,37419.6
 encap_lane,excepted_endpoints,0
 encap_lane,exceptions,2
-encap_lane,hold_slack_ns,0.006332
+encap_lane,hold_slack_ns,0.007193
 encap_lane,period_ns,0.74
-encap_lane,power_mw,95.8192
-encap_lane,setup_slack_ns,0.001447
-encap_lane,synth_cells,52153
-encap_lane,timed_endpoints,79490
-encap_lane,wire_length_um,808248
+encap_lane,power_mw,95.8166
+encap_lane,setup_slack_ns,0.003529
+encap_lane,synth_cells,55402
+encap_lane,timed_endpoints,86420
+encap_lane,wire_length_um,839623
 tunnel_table,cell_area_um2,1414.86
 tunnel_table,core_area_um2,39129.8
 tunnel_table,die_area_um2,40124.7
