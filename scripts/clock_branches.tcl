@@ -34,11 +34,14 @@ if {$keepout eq ""} {
 }
 row keepout [microns [$keepout xMin]] [microns [$keepout yMin]] [microns [$keepout xMax]] [microns [$keepout yMax]]
 
-# The lanes' arms split at the centre inverter, and the table's branch
-# leaves the climb beside it through a driver of its own. Lengths count from
-# whichever of the two a path passes.
+# The first branch point must exist. A trunk may also feed the table's
+# branch through a driver of its own beside it, and lengths count from
+# whichever point a path passes.
 foreach point $::env(BRANCH_POINT) {
   set branch_point [$block findInst $point]
+  if {$branch_point eq "NULL" && $point ne [lindex $::env(BRANCH_POINT) 0]} {
+    continue
+  }
   if {$branch_point eq "NULL"} {
     puts "clock_branches: no branch point $point"
     exit 1
