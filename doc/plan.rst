@@ -352,33 +352,35 @@ Clock
 
 The clock pin is at the middle of the west edge. A hand-placed H-tree in the
 top has five taps, one on each partition's ``clk`` pin. It climbs the west
-column, runs east in the north strip and drops on M7 in the west column and
+column, runs east in the north strip and drops on M9 in the west column and
 the channels, so that each tap meets its partition at mid-height. The lanes'
 taps are symmetric about a branch point above lane 1. The table's tap is off
 that point (a straight route of about 810 um from the pin against about
-690 um for a lane). Its branch takes the lanes' INVx13 repeaters and one
-inverter more where a lane has its tap buffer. Its tap came 6 ps before the
-earliest lane's (328.4 ps against 334.3 to 343.0 ps in top-51). Each
+690 um for a lane), so its branch leaves the climb at that point, one stage
+ahead of the lanes' arms, through an inverter of its own and three more
+repeaters. Its tap came 2 to 6 ps after the lanes' (244.2 ps against 238.6
+to 241.9 ps in top-111). Each
 partition builds its own tree from its pin to a common insertion target, and
 the top's own registers hang on branches balanced to the partitions'
 registers.
 
-=======================================  ===========  ===========  ===========
-quantity at SS                           limit        top-80       top-101
-=======================================  ===========  ===========  ===========
-insertion, pin to register               650 ps       666.2 ps     648.7 ps
-pin to taps (our split)                  324 ps       339.9 ps     321.4 ps
-tap to register (our split)              326 ps       373.5 ps     325.3 ps
-root of the top to register              650 ps less  n/a          37.8 ps
-                                         the root's                (39.1 ps)
+=======================================  ===========  ===========  ===========  ===========
+quantity at SS                           limit        top-80       top-101      top-111
+=======================================  ===========  ===========  ===========  ===========
+insertion, pin to register               650 ps       666.2 ps     648.7 ps     569.4 ps
+pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     244.2 ps
+tap to register (our split)              326 ps       373.5 ps     325.3 ps     325.3 ps
+root of the top to register              650 ps less  n/a          37.8 ps      347.5 ps
+                                         the root's                (39.1 ps)    (437.4 ps)
                                          arrival
-skew, overall                            120 ps       66.3 ps      59.4 ps
-skew, within a partition or the top      60 ps        53.8 ps      51.7 ps
-spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps
-=======================================  ===========  ===========  ===========
+skew, overall                            120 ps       66.3 ps      59.4 ps      47.6 ps
+skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      45.2 ps
+spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      5.6 ps
+=======================================  ===========  ===========  ===========  ===========
 
 The figures are the clock report on each run's final layout: top-80 is
-main's layout at commit 212a0dd, top-101 that of commit 18059a3. The clock
+main's layout at commit 212a0dd, top-101 that of commit 18059a3 and top-111
+that of commit 6ae2845. The clock
 report of top-80 judged taps and roots together against 310 ps (373.5 ps at
 a root of the top); top-101 is read with the split below, which judges them
 apart. The root row names the root whose registers come latest from the pin,
@@ -405,14 +407,16 @@ with what the total leaves it in brackets.
   root on the west arm had 354.5 ps below it in top-101. Such a root is held
   to what the total leaves after its own arrival, 650 ps less that arrival,
   and not to the partitions' share.
-* The trunk runs on M6 and M7 in wires 0.16 um wide at twice the least
-  spacing, with INVx13 repeaters at most 150 um apart. A trunk of 0.288 um
-  came 60 to 75 ps slower on the same repeaters (top-25 and top-26). The nets
+* The trunk runs on M8 and M9 at their least width (0.04 um) and twice the
+  least spacing, with SLVT INVx13 repeaters at most 150 um apart. Sign-off's
+  extraction holds one width per layer, and it priced the earlier trunk of
+  0.16 um on M6 and M7 at the resistance of 0.032 um wire, 46 to 65 ps late
+  at the taps (top-101). On M8 and M9 both extractions read the same wire,
+  at about 9 ohm and 0.08 fF per um (top-111). The nets
   driven from the west column (the climb, lane 0's drop and its risers) keep
   four times the least spacing, because the column's signals coupled
   10.4 fF onto lane 0's drop against 7.4 fF onto lane 1's, and lane 0's tap
-  came 8 ps after the others (top-51). The taps then came at 329.7 to
-  337.7 ps (top-52).
+  came 8 ps after the others (top-51).
 * Extracted, the lanes' registers stand 268 ps and the table's 242 ps below
   their pins on average (top-41), 24 and 31 ps less than their own tree steps
   estimate. The midpoint between the shortest and the longest clock tree
@@ -820,6 +824,13 @@ Clock tree and trunk
   arrival. The first split (340 and 310 ps) had put the decoder's early
   root, whose chain brings its registers to the partitions' mean, 44.5 ps
   over (Clock, above).
+* 6ae2845 and 8c425b6. The trunk runs on M8 and M9 at 0.04 um with SLVT
+  repeaters, and the table's branch leaves the climb at the centre. On M6
+  and M7 sign-off's extraction priced the trunk apart from the flow's, and
+  with 0.032 um wire there the table's tap came 49.4 ps after the earliest
+  lane's. The tap spread is 5.6 ps in top-111, and the top's estimates take
+  layer values for M8 and M9 (The trunk in sign-off's extraction, Trunk on
+  M8 and M9).
 
 Power grid
 ~~~~~~~~~~

@@ -4,23 +4,27 @@
 # taps only. SDC_FILE is unset in the tree step, and the constraints are read
 # again there once the tree stands.
 export LEVEL_SDC = $(PROJECT_HOME)/constraints/capstan_encap.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
 # Repeaters stand at most this far apart (um) along the trunk, and along the
-# table's branch at most TOP_TABLE_STEP apart. With the lanes' pins on their
-# branch ends and the table's branch at 150 um steps, the table's tap came
-# 22.7 ps after the lanes' in run top-100.
+# table's branch at most TOP_TABLE_STEP apart, its last leg TOP_TABLE_TAIL
+# long. The table's branch leaves the climb through an inverter beside the
+# centre, so three repeaters keep its count of inverters even.
 export TOP_TRUNK_STEP = 150
-export TOP_TABLE_STEP = 200
-export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_L
-export TOP_LANE_REPEATER = INVx13_ASAP7_75t_L
-export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_L
-export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_L
-# Width (um) of the trunk's wires. At 0.288 um the taps came 60 to 75 ps
-# later on the same repeaters.
-export TOP_TRUNK_WIDTH = 0.16
+export TOP_TABLE_STEP = 190
+export TOP_TABLE_TAIL = 140
+export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_SL
+export TOP_LANE_REPEATER = INVx13_ASAP7_75t_SL
+export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_SL
+export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_SL
+# Layers and width (um) of the trunk's wires. On M6 and M7 at 0.16 um
+# sign-off's extraction read the trunk 46 to 65 ps slower than the flow's,
+# and at 0.032 um the taps came at 292.1 to 341.5 ps.
+export TOP_TRUNK_LAYERS = M8-M9
+export TOP_TRUNK_WIDTH = 0.04
 
 # The top's clock gates, in the flavour of the tree's buffers.
 export TOP_GATE_CELL = ICGx2_ASAP7_75t_L

@@ -115,10 +115,11 @@ proc clock_net {name} {
 
 # branch NET POINTS MASTER PREFIX lays repeaters along the path POINTS from
 # the driver of NET, at equal spacing no longer than the step, the last one at
-# the path's end, and returns the net that the last one drives.
+# the path's end, and returns the net that the last one drives. With a tail,
+# the last leg is that long and the others share the rest.
 set ::trunk_cells {}
 set ::trunk_nets {}
-proc branch {net points master prefix {even 0} {step ""}} {
+proc branch {net points master prefix {even 0} {step ""} {tail ""}} {
   if {$step eq ""} {
     set step $::trunk_step
   }
@@ -135,6 +136,9 @@ proc branch {net points master prefix {even 0} {step ""}} {
   }
   for {set index 1} {$index <= $segments} {incr index} {
     set along [expr {$total * $index / $segments}]
+    if {$tail ne "" && $segments > 1 && $index < $segments} {
+      set along [expr {($total - $tail) * $index / ($segments - 1)}]
+    }
     set leg 0
     while {$leg < [llength $lengths] - 1 && $along > [lindex $lengths $leg]} {
       set along [expr {$along - [lindex $lengths $leg]}]
@@ -207,9 +211,15 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # TAPS
 # Each branch ends in the channel at its partition's clock pin, and the pin
 # hangs on the branch's last net. The table's branch is about 150 um longer
-# than a lane's from the centre, so its repeaters stand up to TOP_TABLE_STEP
-# apart, and an inverter beside its pin drives the pin alone where its count
-# of inverters would leave the clock inverted. A tap buffer beside each lane's
+# than a lane's from the centre, so it leaves the climb there, one stage ahead
+# of the lanes' arms, through an inverter of its own, and its repeaters stand
+# up to TOP_TABLE_STEP apart. With its first repeater on the centre's net the
+# east arm came 11.6 ps after the west one, and with it on the climb's net
+# every tap came about 20 ps later (top-110). The last leg into the table's
+# pin is TOP_TABLE_TAIL long, because a slow edge into the last inverter
+# sets the table's registers deeper below the pin. An inverter beside the
+# pin drives it alone where the branch's count of inverters would leave the
+# clock inverted. A tap buffer beside each lane's
 # pin took 27 ps at SS of pure insertion, and in top-98 the lanes' registers
 # reached 655.9 ps against 650. The tree builder works on the roots' nets
 # only, so it leaves the branch nets and the partition pins alone.
@@ -222,14 +232,17 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # the taps, their trees crossed 200 um to the strips and were balanced to the
 # deepest gated branch, 413 ps below the taps.
 set south_y [expr {([microns [$core yMin]] + [microns [[[lindex $lanes 0] getBBox] yMin]]) / 2}]
+set climb [[[$block findInst clock_trunk_centre] findITerm A] getNet]
+set table_source [node clock_table_driver $centre_x [expr {$north_y - 1.0}] $table_repeater $climb]
 set branch_nets {}
 set roots {}
-foreach tap $taps source [list $west $west $east $east $centre] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
+foreach tap $taps source [list $west $west $east $east $table_source] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
   lassign $tap name pin drop_x tap_y
   set master [expr {$name eq $table_name ? $table_repeater : $lane_repeater}]
   set step [expr {$name eq $table_name ? $::env(TOP_TABLE_STEP) : $::trunk_step}]
+  set tail [expr {$name eq $table_name ? $::env(TOP_TABLE_TAIL) : ""}]
   set net [branch $source [list [list $from_x $north_y] [list $drop_x $north_y] [list $drop_x $tap_y]] \
-    $master clock_branch_$name 0 $step]
+    $master clock_branch_$name 0 $step $tail]
   lappend branch_nets $net
   set odd [expr {[dict get $::inversions [$net getName]] % 2}]
   if {$odd && $name ne $table_name} {
@@ -334,19 +347,23 @@ set_dont_touch [lmap inst $::trunk_cells {$inst getName}]
 set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}]
 
 # TRUNK WIRES
-# Trunk nets take a wide rule with double spacing on M6 and M7, and the hook
-# keeps them to those layers. The layers' width table allows 0.032, 0.16,
-# 0.288 um and wider only, so double width (0.064 um) was routed at the least
-# width as taper, without the rule's spacing, and the routed trunk came 100 ps
-# slower than estimated. The width is set in the flow's settings.
+# Trunk nets take a rule with double spacing on TOP_TRUNK_LAYERS, and the
+# hook keeps them to those layers. Sign-off's extraction holds one width per
+# layer, so it priced the 0.16 um trunk on M6 and M7 at the resistance of
+# 0.032 um wire, and the taps came 46 to 65 ps later there than in the flow
+# (top-101). M8 and M9 at their least width (0.04 um) read alike in both
+# extractions, at about 9 ohm and 0.08 fF per um against 12.5 ohm and
+# 0.15 fF on M7, and the trunk's repeaters sit between supply straps
+# (M8 at 10.8 um, M9 at 5.4 um pitch) with room to spare.
 #
 # The climb and lane 0's drop and risers run in the west column, where the
 # column's signals coupled 10.4 fF onto lane 0's drop against 7.4 fF onto
 # lane 1's in its channel, on the same length and resistance, and lane 0's
 # tap came 8 ps after the others. Nets driven from the column keep twice the
 # trunk's spacing.
-create_ndr -name clock_trunk -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *2}
-create_ndr -name clock_column -width [list M6:M7 $::env(TOP_TRUNK_WIDTH)] -spacing {M6:M7 *4}
+set trunk_layers [string map {- :} $::env(TOP_TRUNK_LAYERS)]
+create_ndr -name clock_trunk -width [list $trunk_layers $::env(TOP_TRUNK_WIDTH)] -spacing [list $trunk_layers *2]
+create_ndr -name clock_column -width [list $trunk_layers $::env(TOP_TRUNK_WIDTH)] -spacing [list $trunk_layers *4]
 foreach net [concat [list $clock_net] $::trunk_nets] {
   set rule clock_trunk
   foreach iterm [$net getITerms] {
@@ -360,6 +377,7 @@ foreach net [concat [list $clock_net] $::trunk_nets] {
   assign_ndr -ndr $rule -net [$net getName]
 }
 set ::top_trunk_nets [lmap net $::trunk_nets {$net getName}]
+set ::top_trunk_layers $::env(TOP_TRUNK_LAYERS)
 source $::env(TOP_TRUNK_ROUTING)
 
 # TREES BELOW THE TAPS
