@@ -322,8 +322,10 @@ Records
   packets and the readies closed in reset in one layout run (lane-33 and
   table-31, commit 1b83cbc), the trunk on M8 and M9 on that RTL (top-113,
   and top-116, whose whole run failed the top's layer limit and was
-  stopped), trials top-114 and top-115, and top-117 (commit 3a77cea, the
-  trunk of top-101 again, the layout of top-114).
+  stopped), trials top-114 and top-115, top-117 (commit 3a77cea, the
+  trunk of top-101 again, the layout of top-114) and ci-20, the CI dry run
+  of its scripts, whose top differed from top-117 and failed the gate;
+  commit ea93338 takes the trunk on M8 and M9 back.
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat

@@ -122,3 +122,20 @@ top's:
   3a77cea), and drc, mutants, clocks, the timing audit and levels of that
   run were not reached.
 * top-117: no whole run yet. Its slack check is that of top-114 (Trials).
+
+Back to the trunk on M8 and M9
+------------------------------
+
+The CI dry run of commit 6f69028 (ci-20, top-117's scripts on a clean
+clone) built a top that differed from top-117 from the tree step on: a few
+cells of the tree step's repair stood elsewhere, and the routed top read
+setup -69.2 ps and hold -1.6 ps where top-117 read -48.0 ps and +1.6 ps::
+
+    not accepted: gate-capstan_encap:setup_wns_ps: FAIL -69.2 ps, at least 0 ps, worse than the listed -48 ps
+    not accepted: gate-capstan_encap:hold_wns_ps: FAIL -1.6 ps, at least 0 ps, not listed
+
+The trunk on M8 and M9 had repeated figure for figure between the main
+build and ci-19, and its sign-off setup passes, so commit ea93338 takes it
+back, with its routing miss (``capstan_encap:routing:top_layer``) and its
+other misses listed. Why the tree step's repair differed between the two
+builds was not found.

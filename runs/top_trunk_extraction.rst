@@ -281,8 +281,8 @@ What failed or was left
   of 350 ps that get no reconvergence credit. The hold repair stops short of
   these ends with hold cells at 13.5% of cell area.
 * The whole sign-off was not run on any of these layouts.
-* The trunk of top-111 was taken into commit 6ae2845 and back out in
-  commit 3a77cea. The top's limits allow no signal or clock net above M7,
+* The trunk of top-111 was taken into commit 6ae2845, back out in commit
+  3a77cea and in again in commit ea93338 (``lane_rate_ports.rst``). The top's limits allow no signal or clock net above M7,
   and the whole run of top-116, on that trunk, failed its routing check
   with 280 nets on M8 and M9 (``lane_rate_ports.rst``). None of these
   trials ran that check.
