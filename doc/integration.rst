@@ -149,13 +149,13 @@ opcode  operation                   reply data
 * The block carries out one request at a time and spaces its own writes at
   least 8 cycles apart, so software need not pace its requests. A write
   takes effect before its reply is sent.
-* Lane 0's ingress is held only between packets, while the block carries
-  out a request. ``ing_ready[0]`` is then low wherever the next beat would
-  start a packet, for 16 cycles after the edge that accepts the request's
-  last beat if it is a write that is carried out and 8 cycles for any other
-  request, starting later if the request waits for the one before it
-  (Capstan-ENCAP interface, Writes). A packet already begun is never held,
-  and no packet is taken in behind a request that waits.
+* Lane 0's ingress is held for data packets only between packets, while the
+  block carries out a request. ``ing_ready[0]`` is then low wherever the next
+  beat would start a packet, for 16 cycles after the edge that accepts the
+  request's last beat if it is a write that is carried out and 8 cycles for
+  any other request, starting later if the request waits for the one before
+  it (Capstan-ENCAP interface, Writes). A data packet already begun is never
+  held, and no packet is taken in behind a request that waits.
 
 Scan
 ----

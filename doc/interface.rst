@@ -274,10 +274,12 @@ The decoder carries out one request at a time and issues writes at least 8
 cycles apart. A write takes effect before its reply is sent, and writes take effect in
 the order of their requests.
 
-Lane 0's ingress is held only between packets. While the decoder carries out
-a request, ``ing_ready[0]`` is low in every cycle in which the next beat at
-the pin would start a packet, and a packet whose first beat has been
-accepted is never held for a request. If the edge that accepts the
+Lane 0's ingress is held for data packets only between packets. While the
+decoder carries out a request, ``ing_ready[0]`` is low in every cycle in which
+the next beat at the pin would start a packet, and a data packet whose first
+beat has been accepted is never held for a request. A configuration packet
+behind a request that is being carried out can be held after its second beat
+until the decoder takes it. If the edge that accepts the
 request's last beat is p, the hold starts in cycle p + 1, or later if the
 request waits in lane 0's ingress. It lasts through the cycle in which the
 decoder hands the reply on, which makes 16 cycles for a table, raw or
