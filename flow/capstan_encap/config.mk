@@ -42,6 +42,11 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
+# LAYER VALUES
+# Every stage reads the layers' resistance and capacitance from here, the
+# supply's M8 and M9 included, and the floorplan's database keeps them.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+
 # POWER GRID
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl

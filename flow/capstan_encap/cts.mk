@@ -4,7 +4,6 @@
 # taps only. SDC_FILE is unset in the tree step, and the constraints are read
 # again there once the tree stands.
 export LEVEL_SDC = $(PROJECT_HOME)/constraints/capstan_encap.sdc
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

@@ -19,9 +19,10 @@ corner_libs = $(foreach vt,$(VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 TOP_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.tcl flow/scripts/top_regions.tcl flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl \
+  flow/scripts/top_layer_rc.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl flow/scripts/layout_summary.tcl flow/scripts/write_def.tcl
 TOP_CTS_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/cts_pre.tcl \
-  flow/scripts/cts_post.tcl flow/scripts/top_clock_tree.tcl flow/scripts/clock_units.tcl flow/scripts/top_layer_rc.tcl \
+  flow/scripts/cts_post.tcl flow/scripts/top_clock_tree.tcl flow/scripts/clock_units.tcl \
   $(TOP_TRUNK_ROUTING)
 TOP_ROUTE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl flow/scripts/report_grt.tcl
 TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tcl flow/scripts/scan_report.tcl \
