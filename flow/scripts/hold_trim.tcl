@@ -43,6 +43,7 @@ proc swap_round {pattern margin} {
     set setup [output_slack $inst slack_max]
     if {$setup eq "" || $setup >= 0} continue
     set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    if {[$db_inst isDoNotTouch]} continue
     set from [$db_inst getMaster]
     set to [[ord::get_db] findMaster [regsub {_R$} [$from getName] _L]]
     if {$to eq "NULL"} continue
