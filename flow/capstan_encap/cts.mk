@@ -8,22 +8,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
-# Repeaters stand at most this far apart (um) along the trunk, and along the
-# table's branch at most TOP_TABLE_STEP apart, its last leg TOP_TABLE_TAIL
-# long. The table's branch leaves the climb through an inverter beside the
-# centre, so three repeaters keep its count of inverters even.
+# Repeaters stand at each corner of the trunk and at most this far apart (um)
+# along it, and along the table's branch at most TOP_TABLE_STEP apart. A leg
+# shorter than TOP_CORNER_LEG takes no repeater at its end.
 export TOP_TRUNK_STEP = 150
-export TOP_TABLE_STEP = 190
-export TOP_TABLE_TAIL = 140
+export TOP_TABLE_STEP = 150
+export TOP_CORNER_LEG = 20
+export TOP_CENTRE_SHIFT = -15
 export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_LANE_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_SL
-# Layers and width (um) of the trunk's wires. On M6 and M7 at 0.16 um
-# sign-off's extraction read the trunk 46 to 65 ps slower than the flow's,
-# and at 0.032 um the taps came at 292.1 to 341.5 ps.
-export TOP_TRUNK_LAYERS = M8-M9
-export TOP_TRUNK_WIDTH = 0.04
+export TOP_TABLE_TAP = BUFx24_ASAP7_75t_SL
+export TOP_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export TOP_RISER_REPEATER = INVx13_ASAP7_75t_L
+# Layers and width (um) of the trunk's wires. Sign-off's extraction holds one
+# width per layer, so the trunk keeps the least width of M6 and M7.
+export TOP_TRUNK_LAYERS = M6-M7
+export TOP_TRUNK_WIDTH = 0.032
 
 # The top's clock gates, in the flavour of the tree's buffers.
 export TOP_GATE_CELL = ICGx2_ASAP7_75t_L
@@ -34,8 +36,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # REGISTERS AT THE PARTITIONS' INSERTION
 # After the tree, each root of the top's registers and each of its clock gates
 # gets up to TOP_DELAY_STAGES delay buffers, until its registers' mean arrival
-# at SS is that of the partitions' registers.
+# at SS is that of the partitions' registers, less the lead of a unit whose
+# registers take the top's inputs (TOP_INPUT_LEAD_SLOW in top.mk).
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# The input units' chains take RVT buffers, which are 2.1 times as slow at SS
+# as at FF against 1.7 for LVT, so that such a unit can stand ahead at FF and
+# on time at SS.
+export TOP_INPUT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_DELAY_STAGES = 12
 
 # REPAIR

@@ -28,9 +28,18 @@ TOP_ROUTE_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/layout_summary.tcl fl
 TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tcl flow/scripts/scan_report.tcl \
   flow/scripts/scan_count.tcl flow/scripts/ir_estimate.tcl flow/scripts/top_supply_rc.tcl flow/scripts/write_def.tcl
 
+# The units whose registers take the top's inputs aim TOP_INPUT_LEAD percent
+# of the partitions' mean arrival ahead of it at FF, and TOP_INPUT_LEAD_SLOW
+# percent at SS, in the tree step and on routed wires. An input's minimum
+# delay of 0 counts from the register nearest the top's mean, and a port path
+# shares no clock path to credit, so a capture register behind that one needs
+# hold cells for the whole difference, and hold binds at FF.
+TOP_INPUT_LEAD = 4
+TOP_INPUT_LEAD_SLOW = 2
+
 # The flow of the top, with the tool hook that keeps the clock trunk to its layers.
 top_orfs = $(call orfs,capstan_encap) TOP_TRUNK_ROUTING=$(CURDIR)/$(TOP_TRUNK_ROUTING) \
-  TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)'
+  TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW)
 # top_def STAGE writes the DEF of a stage's database.
 top_def = LAYOUT_DB=$(TOP_BUILD)/$(1).odb LAYOUT_DEF=$(TOP_BUILD)/$(1).def \
   $(call layout_script,flow/scripts/write_def.tcl,$(TOP_BUILD)/$(1)_def.log)
@@ -124,7 +133,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.def
 # CLOCK TREE
 # The tree starts from the repaired placement, which the stock tree step would skip.
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
-	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,capstan_encap) $(TOP_GATED_CTS_ARGS))
+	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,capstan_encap) $(TOP_GATED_CTS_ARGS) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.def
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
@@ -169,7 +178,7 @@ TOP_TRIM_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_AS
 TOP_HOLD_TRIM_MARGIN = 5
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
@@ -177,7 +186,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
 	  ECO_REPAIR=flow/scripts/top_clock_trim.tcl TOP_ROUTED_REPAIR=$(ECO_REPAIR) TOP_VIEWS=$(TOP_VIEWS) \
-	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) \
+	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_capstan_encap)' REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -24,10 +24,12 @@ proc partition_insertion {inst {scene slow}} {
   expr {([view_table $text min $slew] + [view_table $text max $slew]) / 2}
 }
 
+# A pin behind an odd count of inverters sees the clock's rising edge fall.
 proc clock_mid_arrival {pin {scene slow}} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock_units: no rising clock arrival at [get_full_name $pin]"
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late] &&
+      ![regexp {\(clk \^\) r [-:]+ f ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "clock_units: no arrival of the clock's rising edge at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
 }
@@ -98,4 +100,41 @@ proc clock_units {} {
     }
   }
   return $units
+}
+
+# input_registers names the registers that the top's functional inputs reach
+# with no register between, as a dictionary. The clock and the scan ports are
+# left out.
+proc input_registers {} {
+  set found {}
+  set ports {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {![regexp {^(clk|scan_en|scan_in)} [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
+# unit_lead REGISTERS INPUTS SCENE gives the share of the partitions' mean
+# arrival by which a unit stands ahead of it at one corner: where most of its
+# registers take inputs, TOP_INPUT_LEAD percent at FF and TOP_INPUT_LEAD_SLOW
+# percent at SS, else none.
+proc unit_lead {registers inputs {scene fast}} {
+  set count 0
+  foreach pin $registers {
+    if {[dict exists $inputs [get_full_name [get_cells -of_objects $pin]]]} {
+      incr count
+    }
+  }
+  if {2 * $count <= [llength $registers]} {
+    return 0.0
+  }
+  expr {($scene eq "slow" ? $::env(TOP_INPUT_LEAD_SLOW) : $::env(TOP_INPUT_LEAD)) / 100.0}
 }

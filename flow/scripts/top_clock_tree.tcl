@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/cts_pre.tcl
+source $::env(FLOW_SCRIPTS)/clock_units.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -31,6 +32,7 @@ if {[llength $lanes] != 4 || $table eq ""} {
 
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+$clock_net setSigType CLOCK
 set port_box [$clock_port getBBox]
 set clock_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
@@ -114,41 +116,60 @@ proc clock_net {name} {
 }
 
 # branch NET POINTS MASTER PREFIX lays repeaters along the path POINTS from
-# the driver of NET, at equal spacing no longer than the step, the last one at
-# the path's end, and returns the net that the last one drives. With a tail,
-# the last leg is that long and the others share the rest.
+# the driver of NET and returns the net that the last one drives. A repeater
+# stands at each corner and at the path's end, so that every run is one
+# straight wire from its driver, and each straight leg is split evenly into
+# runs no longer than the step. A leg shorter than TOP_CORNER_LEG takes no
+# repeater at its end. With even set, inverters come in an even count. In
+# top-119 the repeaters stood at equal spacing along the whole path, and the
+# router ran the wire round a corner down whichever track it found first:
+# lane 2's drop wove round the supply stacks of its channel at every M8 strap
+# and its tap came 9 ps after lane 3's.
 set ::trunk_cells {}
 set ::trunk_nets {}
-proc branch {net points master prefix {even 0} {step ""} {tail ""}} {
+proc branch {net points master prefix {even 0} {step ""}} {
   if {$step eq ""} {
     set step $::trunk_step
   }
-  set lengths {}
-  set total 0.0
+  set legs {}
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    lappend lengths $length
-    set total [expr {$total + $length}]
-  }
-  set segments [expr {max(1, int(ceil($total / $step - 1e-6)))}]
-  if {$even && [string match INV* $master] && $segments % 2} {
-    incr segments
-  }
-  for {set index 1} {$index <= $segments} {incr index} {
-    set along [expr {$total * $index / $segments}]
-    if {$tail ne "" && $segments > 1 && $index < $segments} {
-      set along [expr {($total - $tail) * $index / ($segments - 1)}]
+    if {$length > 0} {
+      lappend legs [list $from $to $length]
     }
-    set leg 0
-    while {$leg < [llength $lengths] - 1 && $along > [lindex $lengths $leg]} {
-      set along [expr {$along - [lindex $lengths $leg]}]
-      incr leg
+  }
+  set parts {}
+  set count 0
+  foreach leg $legs {
+    set length [lindex $leg 2]
+    set runs [expr {max(1, int(ceil($length / $step - 1e-6)))}]
+    if {$length < $::env(TOP_CORNER_LEG) && $leg ne [lindex $legs end]} {
+      set runs 0
     }
-    lassign [lindex $points $leg] x0 y0
-    lassign [lindex $points [expr {$leg + 1}]] x1 y1
-    set share [expr {[lindex $lengths $leg] > 0 ? $along / [lindex $lengths $leg] : 0}]
-    set name [expr {$index == $segments ? $prefix : "${prefix}_$index"}]
-    set net [node $name [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $master $net]
+    lappend parts $runs
+    incr count $runs
+  }
+  if {$even && [string match INV* $master] && $count % 2} {
+    set longest 0
+    for {set index 1} {$index < [llength $legs]} {incr index} {
+      if {[lindex $legs $index 2] > [lindex $legs $longest 2]} {
+        set longest $index
+      }
+    }
+    lset parts $longest [expr {[lindex $parts $longest] + 1}]
+    incr count
+  }
+  set index 0
+  foreach leg $legs runs $parts {
+    lassign $leg from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    for {set run 1} {$run <= $runs} {incr run} {
+      incr index
+      set share [expr {double($run) / $runs}]
+      set name [expr {$index == $count ? $prefix : "${prefix}_$index"}]
+      set net [node $name [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $master $net]
+    }
   }
   return $net
 }
@@ -192,37 +213,48 @@ set repeater $::env(TOP_TRUNK_REPEATER)
 set lane_repeater $::env(TOP_LANE_REPEATER)
 set table_repeater $::env(TOP_TABLE_REPEATER)
 set tap_buffer $::env(TOP_TAP_BUFFER)
+set root_buffer $::env(TOP_ROOT_BUFFER)
+set riser_repeater $::env(TOP_RISER_REPEATER)
 lassign [lindex $taps 0] - - lane0_x
 lassign [lindex $taps 1] - - lane1_x
 lassign [lindex $taps 2] - - lane2_x
 lassign [lindex $taps 3] - - lane3_x
 set table_name [lindex $taps 4 0]
-set centre_x [expr {($lane0_x + $lane3_x) / 2}]
+# The H's centre stands TOP_CENTRE_SHIFT east of the midpoint between the
+# outer lanes' drops. At the midpoint the west arm, whose wire runs past the
+# decoder, brought lanes 0 and 1 about 9 ps after lanes 2 and 3 (top-121).
+set centre_x [expr {($lane0_x + $lane3_x) / 2 + $::env(TOP_CENTRE_SHIFT)}]
 set west_x [expr {($lane0_x + $lane1_x) / 2}]
 set east_x [expr {($lane2_x + $lane3_x) / 2}]
 
 set root_x [expr {$core_west + 0.5}]
 set root [node clock_trunk_root $root_x $clock_y $tap_buffer $clock_net]
 set centre [branch $root [list [list $root_x $clock_y] [list $climb_x $clock_y] [list $climb_x $north_y] \
-  [list $centre_x $north_y]] $repeater clock_trunk_centre]
+  [list $centre_x $north_y]] $repeater clock_trunk_centre 1]
 set west [branch $centre [list [list $centre_x $north_y] [list $west_x $north_y]] $lane_repeater clock_trunk_west]
 set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]] $lane_repeater clock_trunk_east]
 
 # TAPS
 # Each branch ends in the channel at its partition's clock pin, and the pin
-# hangs on the branch's last net. The table's branch is about 150 um longer
-# than a lane's from the centre, so it leaves the climb there, one stage ahead
-# of the lanes' arms, through an inverter of its own, and its repeaters stand
-# up to TOP_TABLE_STEP apart. With its first repeater on the centre's net the
-# east arm came 11.6 ps after the west one, and with it on the climb's net
-# every tap came about 20 ps later (top-110). The last leg into the table's
-# pin is TOP_TABLE_TAIL long, because a slow edge into the last inverter
-# sets the table's registers deeper below the pin. An inverter beside the
-# pin drives it alone where the branch's count of inverters would leave the
-# clock inverted. A tap buffer beside each lane's
-# pin took 27 ps at SS of pure insertion, and in top-98 the lanes' registers
-# reached 655.9 ps against 650. The tree builder works on the roots' nets
-# only, so it leaves the branch nets and the partition pins alone.
+# hangs on the branch's last net. The table's pin stands 164 um above the
+# south strip and 258 um below the north one, so its branch leaves the clock
+# pin through a root buffer of its own, runs down the west column and east
+# along the south strip, and climbs its channel. That path is about 55 um
+# longer than a lane's, and its stages drive one wire each where the H's
+# stages drive two. Over the north strip the table's tap came 35 to 49 ps
+# after the lanes' (trial E1). Along the south strip, where each stage drives
+# one wire, it came 11.5 ps before the earliest lane (top-123), so a buffer
+# beside the pin (TOP_TABLE_TAP) drives it alone. A tap
+# buffer beside each lane's pin took 27 ps at SS of pure insertion, and in
+# top-98 the lanes' registers reached 655.9 ps against 650. The tree builder
+# works on the roots' nets only, so it leaves the branch nets and the
+# partition pins alone.
+#
+# Risers and roots take LVT cells, like the partitions' trees. A unit whose
+# path is mostly trunk and riser wire still stands about 1.34 times as late
+# at SS as at FF, against 1.42 for the partitions' registers (top-123 with
+# SLVT risers, top-126 with LVT), so the input units' chains take RVT
+# buffers (TOP_INPUT_DELAY_BUFFER).
 #
 # Beside each lane's tap the branch also feeds the top's own registers: a root
 # buffer for those in the channels and the west column, and a riser up the
@@ -232,23 +264,27 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # the taps, their trees crossed 200 um to the strips and were balanced to the
 # deepest gated branch, 413 ps below the taps.
 set south_y [expr {([microns [$core yMin]] + [microns [[[lindex $lanes 0] getBBox] yMin]]) / 2}]
-set climb [[[$block findInst clock_trunk_centre] findITerm A] getNet]
-set table_source [node clock_table_driver $centre_x [expr {$north_y - 1.0}] $table_repeater $climb]
+set table_root [node clock_table_root $root_x [expr {$clock_y - 1.0}] $tap_buffer $clock_net]
 set branch_nets {}
 set roots {}
-foreach tap $taps source [list $west $west $east $east $table_source] from_x [list $west_x $west_x $east_x $east_x $centre_x] {
+foreach tap $taps source [list $west $west $east $east $table_root] from_x [list $west_x $west_x $east_x $east_x $climb_x] {
   lassign $tap name pin drop_x tap_y
-  set master [expr {$name eq $table_name ? $table_repeater : $lane_repeater}]
-  set step [expr {$name eq $table_name ? $::env(TOP_TABLE_STEP) : $::trunk_step}]
-  set tail [expr {$name eq $table_name ? $::env(TOP_TABLE_TAIL) : ""}]
-  set net [branch $source [list [list $from_x $north_y] [list $drop_x $north_y] [list $drop_x $tap_y]] \
-    $master clock_branch_$name 0 $step $tail]
+  if {$name eq $table_name} {
+    set net [branch $source [list [list $root_x $clock_y] [list $climb_x $clock_y] [list $climb_x $south_y] \
+      [list $drop_x $south_y] [list $drop_x $tap_y]] $table_repeater clock_branch_$name 1 $::env(TOP_TABLE_STEP)]
+  } else {
+    set net [branch $source [list [list $from_x $north_y] [list $drop_x $north_y] [list $drop_x $tap_y]] \
+      $lane_repeater clock_branch_$name]
+  }
   lappend branch_nets $net
   set odd [expr {[dict get $::inversions [$net getName]] % 2}]
   if {$odd && $name ne $table_name} {
     error "top_clock_tree: the branch to $name inverts the clock, and the top's registers hang on it"
   }
-  if {$odd} {
+  if {$name eq $table_name && $::env(TOP_TABLE_TAP) ne ""} {
+    $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y $::env(TOP_TABLE_TAP) $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  } elseif {$odd} {
     $pin connect [node clock_tap_$name [expr {$drop_x + 1.0}] $tap_y $table_repeater $net]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
   } else {
@@ -256,16 +292,18 @@ foreach tap $taps source [list $west $west $east $east $table_source] from_x [li
   }
   if {$name eq $table_name} continue
 
-  lappend roots [list [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $tap_buffer $net] $drop_x $tap_y flops]
+  lappend roots [list [node clock_root_$name [expr {$drop_x - 1.0}] $tap_y $root_buffer $net] $drop_x $tap_y flops]
   set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-  lappend roots [list [node clock_root_gates_$name [expr {$drop_x - 1.0}] [expr {$tap_y - 1.0}] $tap_buffer $net] $drop_x $tap_y gates]
+  lappend roots [list [node clock_root_gates_$name [expr {$drop_x - 1.0}] [expr {$tap_y - 1.0}] $root_buffer $net] $drop_x $tap_y gates]
   set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-  set riser_net [node clock_riser_$name [expr {$drop_x + 1.0}] [expr {$tap_y + 1.0}] $tap_buffer $net]
+  set riser_net [node clock_riser_$name [expr {$drop_x + 1.0}] [expr {$tap_y + 1.0}] $root_buffer $net]
   foreach side {north south} strip_y [list $north_y $south_y] {
-    set riser [branch $riser_net [list [list $drop_x $tap_y] [list $drop_x $strip_y]] $lane_repeater clock_riser_${side}_$name 1]
-    lappend roots [list [node clock_root_${side}_$name [expr {$drop_x - 1.0}] $strip_y $tap_buffer $riser] $drop_x $strip_y flops]
+    set riser [branch $riser_net [list [list $drop_x $tap_y] [list $drop_x $strip_y]] $riser_repeater clock_riser_${side}_$name 1]
+    lappend roots [list [node clock_root_${side}_$name [expr {$drop_x - 1.0}] $strip_y $root_buffer $riser] $drop_x $strip_y flops]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-    lappend roots [list [node clock_root_gates_${side}_$name [expr {$drop_x + 1.0}] $strip_y $tap_buffer $riser] $drop_x $strip_y gates]
+    lappend roots [list [node clock_root_gates_${side}_$name [expr {$drop_x + 1.0}] $strip_y $root_buffer $riser] $drop_x $strip_y gates]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    lappend roots [list [node clock_root_inputs_${side}_$name $drop_x [expr {$strip_y + 1.0}] $root_buffer $riser] $drop_x $strip_y inputs]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
   }
 }
@@ -275,16 +313,23 @@ foreach tap $taps source [list $west $west $east $east $table_source] from_x [li
 # (EARLY ROOTS below).
 set early_roots {}
 foreach source [list $west $east] name {west east} x [list $west_x $east_x] {
-  lappend early_roots [node clock_root_$name $x [expr {$north_y - 1.0}] $tap_buffer $source]
+  set master [expr {[dict get $::inversions [$source getName]] % 2 ? $lane_repeater : $tap_buffer}]
+  lappend early_roots [node clock_root_$name $x [expr {$north_y - 1.0}] $master $source]
   set ::trunk_nets [lrange $::trunk_nets 0 end-1]
 }
 
 # SINKS ON THE ROOTS
 # Each of the top's registers goes to the nearest root for registers, each
-# clock gate to the nearest root for gates. A gate's root is a buffer beside
+# clock gate to the nearest root for gates. A register that takes a top input
+# with no register between goes to the nearest root for inputs, beside the
+# strip roots, because its unit aims ahead of the rest (TOP_INPUT_LEAD). On a
+# strip root among the counters, the ingress counters' first registers came
+# 22 ps after the top's mean at FF, and all 256 of them missed hold at FF in
+# sign-off (top-119). A gate's root is a buffer beside
 # the registers' root with no tree of its own. With the gates on the
 # registers' roots the tree builder hung one gate twelve buffers below its
 # root, and that gate's 1,284 registers came 240 ps after the rest.
+set inputs [input_registers]
 set gated_nets {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -294,7 +339,12 @@ foreach iterm $sinks {
   set box [$inst getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
+  set kind flops
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set kind gates
+  } elseif {[dict exists $inputs [string map {\\ ""} [$inst getName]]]} {
+    set kind inputs
+  }
   set nearest ""
   set distance 1e9
   foreach root $roots {
@@ -349,12 +399,9 @@ set_dont_touch [lmap net [concat [list $clock_net] $::trunk_nets] {$net getName}
 # TRUNK WIRES
 # Trunk nets take a rule with double spacing on TOP_TRUNK_LAYERS, and the
 # hook keeps them to those layers. Sign-off's extraction holds one width per
-# layer, so it priced the 0.16 um trunk on M6 and M7 at the resistance of
+# layer, so it priced a 0.16 um trunk on M6 and M7 at the resistance of
 # 0.032 um wire, and the taps came 46 to 65 ps later there than in the flow
-# (top-101). M8 and M9 at their least width (0.04 um) read alike in both
-# extractions, at about 9 ohm and 0.08 fF per um against 12.5 ohm and
-# 0.15 fF on M7, and the trunk's repeaters sit between supply straps
-# (M8 at 10.8 um, M9 at 5.4 um pitch) with room to spare.
+# (top-101). At the least width both extractions read the same wire.
 #
 # The climb and lane 0's drop and risers run in the west column, where the
 # column's signals coupled 10.4 fF onto lane 0's drop against 7.4 fF onto
@@ -393,6 +440,9 @@ clock_tree_synthesis {*}$base_args {*}$::env(TOP_GATED_CTS_ARGS) -clk_nets [lmap
 # A gate whose own tree is deeper than the limit moves to the early root on
 # its side, so that its registers come with the rest: the reply registers,
 # which stand in both strips, came 200 ps after the others on a strip root.
+# So does every gate whose registers take the top's inputs, because those aim
+# ahead of the partitions' registers (TOP_INPUT_LEAD), and on a strip root the
+# ingress skids' gated trees alone came 15 ps after that aim.
 proc gated_depth {net} {
   set start [get_property [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0] arrival_max_rise]
   set deepest 0.0
@@ -420,7 +470,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach net $gated_nets {
   set depth [gated_depth $net]
-  if {$depth <= $::env(TOP_GATED_DEPTH_LIMIT)} continue
+  set gate_pin [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+  set lead [unit_lead [clock_registers_below $gate_pin] $inputs]
+  if {$depth <= $::env(TOP_GATED_DEPTH_LIMIT) && $lead == 0} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set gate [$iterm getInst]
@@ -428,7 +480,8 @@ foreach net $gated_nets {
     set x [microns [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]]
     $clock_pin disconnect
     $clock_pin connect [lindex $early_roots [expr {$x < $centre_x ? 0 : 1}]]
-    utl::info FLW 921 [format "Clock gate %s with a tree of %.0f ps moves to an early root." [$gate getName] $depth]
+    utl::info FLW 921 [format "Clock gate %s with a tree of %.0f ps%s moves to an early root." [$gate getName] $depth \
+      [expr {$lead > 0 ? " and input registers" : ""}]]
   }
 }
 foreach net $early_roots {
@@ -438,7 +491,7 @@ foreach net $early_roots {
 set used_roots {}
 foreach root $roots {
   lassign $root net - - kind
-  if {$kind eq "flops" && [llength [$net getITerms]] > 1} {
+  if {$kind in {flops inputs} && [llength [$net getITerms]] > 1} {
     lappend used_roots $net
   }
 }
@@ -449,8 +502,6 @@ estimate_parasitics -placement
 foreach tap $taps {
   report_arrival -scene slow -digits 1 [get_pins [lindex $tap 0]/clk]
 }
-
-source $::env(FLOW_SCRIPTS)/clock_units.tcl
 
 # REGISTERS AT THE PARTITIONS' INSERTION
 # The tree builder balances each root's registers among themselves only. A
@@ -475,12 +526,18 @@ proc balance_top_registers {} {
 
   set target [partition_mean_arrival]
   set units [clock_units]
+  set inputs [input_registers]
 
   set means {}
   set steps {}
   set counts {}
+  set targets {}
+  set masters {}
   foreach unit $units {
     set mean [clock_mean_arrival [lindex $unit 2]]
+    set lead [unit_lead [lindex $unit 2] $inputs slow]
+    dict set targets [lindex $unit 0] [expr {$target * (1.0 - $lead)}]
+    dict set masters [lindex $unit 0] [expr {[unit_lead [lindex $unit 2] $inputs] > 0 ? $::env(TOP_INPUT_DELAY_BUFFER) : $::env(TOP_DELAY_BUFFER)}]
     dict set means [lindex $unit 0] $mean
     dict set first [lindex $unit 0] $mean
     dict set steps [lindex $unit 0] 0.0
@@ -492,14 +549,14 @@ proc balance_top_registers {} {
     set grown {}
     foreach unit $units {
       lassign $unit name input
-      if {[dict get $means $name] + [dict get $steps $name] / 2 >= $target} continue
+      if {[dict get $means $name] + [dict get $steps $name] / 2 >= [dict get $targets $name]} continue
       set inst [$block findInst $name]
       lassign [$inst getLocation] x y
       if {[string match clock_root_* $name]} {
         unset_dont_touch [get_cells $name]
         unset_dont_touch [get_nets -of_objects $input]
       }
-      set buffer [insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -load_pins $input \
+      set buffer [insert_buffer -buffer_cell [dict get $masters $name] -load_pins $input \
         -buffer_name clock_delay_[string map {. _ [ _ ] _} $name]_ -net_name clock_delay_net_ \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
       lappend added [get_full_name $buffer]
@@ -519,7 +576,7 @@ proc balance_top_registers {} {
   foreach unit $units {
     set name [lindex $unit 0]
     utl::info FLW 940 [format "Clock %s: %d registers from %.1f to %.1f ps with %d delay buffers, target %.1f ps." \
-      $name [llength [lindex $unit 2]] [dict get $first $name] [dict get $means $name] [dict get $counts $name] $target]
+      $name [llength [lindex $unit 2]] [dict get $first $name] [dict get $means $name] [dict get $counts $name] [dict get $targets $name]]
   }
   if {[llength $added]} {
     set_dont_touch $added

@@ -39,6 +39,7 @@ foreach scene $scenes {
   dict set targets $scene [partition_mean_arrival $scene]
 }
 set units [clock_units]
+set inputs [input_registers]
 
 # One chain buffer's delay at each corner, the mean over all chains.
 set master ""
@@ -61,6 +62,28 @@ utl::info FLW 943 [format "Partitions' mean arrival %.1f ps at SS and %.1f ps at
   [dict get $targets slow] [dict get $targets fast] [dict get $steps slow] [dict get $steps fast]]
 
 # CHAIN LENGTHS
+# A unit whose chain has buffers steps by their delay and adds their master.
+set unit_targets {}
+set unit_steps {}
+set unit_masters {}
+foreach unit $units {
+  lassign $unit name input registers
+  foreach scene $scenes {
+    set lead [unit_lead $registers $inputs $scene]
+    dict set unit_targets $name $scene [expr {[dict get $targets $scene] * (1.0 - $lead)}]
+    dict set unit_steps $name $scene [dict get $steps $scene]
+  }
+  dict set unit_masters $name $master
+  set chain [chain_ahead $input]
+  if {[llength $chain]} {
+    set cell [lindex $chain end]
+    set cell_name [get_full_name $cell]
+    dict set unit_masters $name [get_property $cell ref_name]
+    foreach scene $scenes {
+      dict set unit_steps $name $scene [expr {[clock_mid_arrival [get_pins $cell_name/Y] $scene] - [clock_mid_arrival [get_pins $cell_name/A] $scene]}]
+    }
+  }
+}
 global_route -start_incremental
 set added {}
 set predicted {}
@@ -76,7 +99,7 @@ foreach unit $units {
   for {set change -[llength $chain]} {$change <= $::env(TOP_TRIM_STAGES)} {incr change} {
     set miss 0.0
     foreach scene $scenes {
-      set miss [expr {max($miss, abs([dict get $means $scene] + $change * [dict get $steps $scene] - [dict get $targets $scene]))}]
+      set miss [expr {max($miss, abs([dict get $means $scene] + $change * [dict get $unit_steps $name $scene] - [dict get $unit_targets $name $scene]))}]
     }
     if {$miss < $best_miss - 0.5} {
       set best $change
@@ -85,7 +108,7 @@ foreach unit $units {
   }
   set change $best
   foreach scene $scenes {
-    dict set predicted $name $scene [expr {[dict get $means $scene] + $change * [dict get $steps $scene]}]
+    dict set predicted $name $scene [expr {[dict get $means $scene] + $change * [dict get $unit_steps $name $scene]}]
   }
   if {$change < 0} {
     foreach cell [lrange $chain 0 [expr {-$change - 1}]] {
@@ -99,7 +122,7 @@ foreach unit $units {
     unset_dont_touch [get_nets -of_objects $input]
     lassign [[$block findInst $name] getLocation] x y
     for {set count 0} {$count < $change} {incr count} {
-      lappend added [get_full_name [insert_buffer -buffer_cell $master -load_pins $input \
+      lappend added [get_full_name [insert_buffer -buffer_cell [dict get $unit_masters $name] -load_pins $input \
         -buffer_name clock_delay_[string map {. _ [ _ ] _} $name]_ -net_name clock_delay_net_ \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
     }
@@ -142,7 +165,7 @@ foreach unit $units {
     set miss 0.0
     foreach scene $scenes {
       set moved [expr {[clock_mean_arrival $registers $scene] - [dict get $base $scene]}]
-      set miss [expr {max($miss, abs([dict get $predicted $name $scene] + $moved - [dict get $targets $scene]))}]
+      set miss [expr {max($miss, abs([dict get $predicted $name $scene] + $moved - [dict get $unit_targets $name $scene]))}]
     }
     if {$miss < $best_miss - 0.2} {
       set best $other
