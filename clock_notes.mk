@@ -39,7 +39,7 @@ clock-notes-figures: $(TOP_BUILD)/final.def build/encap_lane/final.def build/tun
 	@echo "clock-notes: flat timing $(FLAT_RUNS), logs in $(NOTES_OUT)/flat"
 	@$(foreach run,$(FLAT_RUNS),$(call notes_flat,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run)))) &&) true
 	@echo "clock-notes: trunk branches on $(TOP_BUILD)/final.odb"
-	@BRANCH_DB=$(TOP_BUILD)/final.odb BRANCH_FIGURES=$(NOTES_OUT)/branches.tsv BRANCH_PORT=clk BRANCH_POINT='clock_trunk_centre clock_table_driver' \
+	@BRANCH_DB=$(TOP_BUILD)/final.odb BRANCH_FIGURES=$(NOTES_OUT)/branches.tsv BRANCH_PORT=clk BRANCH_POINT='clock_trunk_centre clock_table_root' \
 	  BRANCH_PATTERNS='clock_trunk_* clock_table_* clock_branch_* clock_tap_*' $(call layout_script,scripts/clock_branches.tcl,$(NOTES_OUT)/branches.log)
 
 # Each faulty figures file that tests/cases/clock_notes_faults.sh writes must

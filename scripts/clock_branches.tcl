@@ -35,8 +35,8 @@ if {$keepout eq ""} {
 row keepout [microns [$keepout xMin]] [microns [$keepout yMin]] [microns [$keepout xMax]] [microns [$keepout yMax]]
 
 # The first branch point must exist. A trunk may also feed the table's
-# branch through a driver of its own beside it, and lengths count from
-# whichever point a path passes.
+# branch through a root buffer of its own, and lengths count from whichever
+# point a path passes.
 foreach point $::env(BRANCH_POINT) {
   set branch_point [$block findInst $point]
   if {$branch_point eq "NULL" && $point ne [lindex $::env(BRANCH_POINT) 0]} {

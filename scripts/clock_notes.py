@@ -318,7 +318,7 @@ def table_start(branches):
     points = branches.get("points", [])
     if len(points) < 2:
         return ""
-    return f", leaves the climb through ``{points[1][0]}`` (x = {ps(points[1][1])} um),"
+    return f", leaves the clock pin through its own buffer ``{points[1][0]}``, runs along the south strip,"
 
 
 def known_risk(clock, flat, branches):
