@@ -318,7 +318,7 @@ def table_start(branches):
     points = branches.get("points", [])
     if len(points) < 2:
         return ""
-    return f", leaves the clock pin through its own buffer ``{points[1][0]}``, runs along the south strip,"
+    return f", leaves the clock pin through its own buffer ``{points[1][0]}`` for the south strip,"
 
 
 def known_risk(clock, flat, branches):
