@@ -12,10 +12,9 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-101 (commit 18059a3), with the partitions of lane-30 and table-27.
+run top-136 (commit 931cf73), with the partitions of lane-33 and table-31.
 The power figures come from the whole sign-off runs of ``make signoff`` on
-commit afe2adc (signoff-2), whose top (top-98) differs from top-101 in the
-ends of the clock trunk's branches only.
+commit afe2adc (signoff-2), whose top (top-98) had another clock trunk.
 
 Streams
 -------
@@ -43,22 +42,23 @@ must drive ``clk`` at least that strongly and close to the pin.
 
 An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
-own registers hang on roots beside the lanes' drops. Arrivals from the pin,
-run top-101:
+own registers hang on roots beside the lanes' drops, and those that take the
+block's inputs stand ahead of the rest. Arrivals from the pin, run top-136:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 309.2 to  243.6 to  201.7 to
-                                         321.4     249.8     207.6
-registers, latest (insertion)            648.7     494.2     407.1
-top's registers, mean of early and late  570.6     434.4     355.3
-partitions' registers, mean              569.2 to  433.1 to  351.0 to
-                                         574.7     438.3     361.1
+taps, earliest to latest                 305.5 to  264.2 to  247.2 to
+                                         307.7     267.4     250.8
+registers, latest (insertion)            628.6     503.3     446.9
+top's registers, mean                    545.9     436.0     378.8
+partitions' registers, mean              543.9 to  438.9 to  385.5 to
+                                         563.5     447.7     387.2
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, which top-101 meets with 1.3 ps to
-spare at the decoder's registers on the early root.
+The insertion limit is 650 ps at SS, which top-136 meets with 21.4 ps to
+spare at the table's registers. The means are those of flat timing, each
+register taken midway between its early and late arrival.
 
 What the neighbours must meet:
 

@@ -351,40 +351,40 @@ Clock
 -----
 
 The clock pin is at the middle of the west edge. A hand-placed H-tree in the
-top has five taps, one on each partition's ``clk`` pin. It climbs the west
-column, runs east in the north strip and drops on M9 in the west column and
-the channels, so that each tap meets its partition at mid-height. The lanes'
-taps are symmetric about a branch point above lane 1. The table's tap is off
-that point (a straight route of about 810 um from the pin against about
-690 um for a lane), so its branch leaves the climb at that point, one stage
-ahead of the lanes' arms, through an inverter of its own and three more
-repeaters. Its tap came 2 to 6 ps after the lanes' (244.2 ps against 238.6
-to 241.9 ps in top-111). Each
+top has five taps, one on each partition's ``clk`` pin. The lanes' branch
+climbs the west column, runs east in the north strip to a centre above
+lane 1 and drops on M7 in the west column and the channels, so that each tap
+meets its partition at mid-height. The lanes' taps are symmetric about that
+centre. The table's clock pin stands 164 um above the south strip and 258 um
+below the north one, so its branch leaves the clock pin through a buffer of
+its own, runs down the west column and east along the south strip, and
+climbs the table's channel (about 790 um against 735 um for a lane). Each
 partition builds its own tree from its pin to a common insertion target, and
 the top's own registers hang on branches balanced to the partitions'
 registers.
 
 =======================================  ===========  ===========  ===========  ===========
-quantity at SS                           limit        top-80       top-101      top-111
+quantity at SS                           limit        top-80       top-101      top-136
 =======================================  ===========  ===========  ===========  ===========
-insertion, pin to register               650 ps       666.2 ps     648.7 ps     569.4 ps
-pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     244.2 ps
-tap to register (our split)              326 ps       373.5 ps     325.3 ps     325.3 ps
-root of the top to register              650 ps less  n/a          37.8 ps      347.5 ps
-                                         the root's                (39.1 ps)    (437.4 ps)
+insertion, pin to register               650 ps       666.2 ps     648.7 ps     628.6 ps
+pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     307.7 ps
+tap to register (our split)              326 ps       373.5 ps     325.3 ps     320.9 ps
+root of the top to register              650 ps less  n/a          37.8 ps      388.2 ps
+                                         the root's                (39.1 ps)    (423.6 ps)
                                          arrival
-skew, overall                            120 ps       66.3 ps      59.4 ps      47.6 ps
-skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      45.2 ps
-spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      5.6 ps
+skew, overall                            120 ps       66.3 ps      59.4 ps      54.9 ps
+skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      46.7 ps
+spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      2.2 ps
 =======================================  ===========  ===========  ===========  ===========
 
 The figures are the clock report on each run's final layout: top-80 is
-main's layout at commit 212a0dd, top-101 that of commit 18059a3 and top-111
-that of commit 6ae2845. The clock
+main's layout at commit 212a0dd, top-101 that of commit 18059a3 and top-136
+that of commit 931cf73. The clock
 report of top-80 judged taps and roots together against 310 ps (373.5 ps at
-a root of the top); top-101 is read with the split below, which judges them
-apart. The root row names the root whose registers come latest from the pin,
-with what the total leaves it in brackets.
+a root of the top); top-101 and top-136 are read with the split below,
+which judges them apart. The root row names the root whose registers come
+latest from the pin, with what the total leaves it in brackets (in top-136
+the early root ``clock_root_west``, at 226.4 ps).
 
 * Each partition's tree is built of LVT buffers (the table's of RVT, which
   gave it the shorter minimum period) and brought to a mean insertion of
@@ -407,16 +407,33 @@ with what the total leaves it in brackets.
   root on the west arm had 354.5 ps below it in top-101. Such a root is held
   to what the total leaves after its own arrival, 650 ps less that arrival,
   and not to the partitions' share.
-* The trunk runs on M8 and M9 at their least width (0.04 um) and twice the
-  least spacing, with SLVT INVx13 repeaters at most 150 um apart. Sign-off's
-  extraction holds one width per layer, and it priced the earlier trunk of
-  0.16 um on M6 and M7 at the resistance of 0.032 um wire, 46 to 65 ps late
-  at the taps (top-101). On M8 and M9 both extractions read the same wire,
-  at about 9 ohm and 0.08 fF per um (top-111). The nets
-  driven from the west column (the climb, lane 0's drop and its risers) keep
-  four times the least spacing, because the column's signals coupled
-  10.4 fF onto lane 0's drop against 7.4 fF onto lane 1's, and lane 0's tap
-  came 8 ps after the others (top-51).
+* The trunk runs on M6 and M7 at their least width (0.032 um) and twice the
+  least spacing, with SLVT INVx13 repeaters at each corner and at most
+  150 um apart, so that every run is one straight wire from its driver.
+  Sign-off's extraction holds one width per layer, and it priced the earlier
+  trunk of 0.16 um at the resistance of 0.032 um wire, 46 to 65 ps late at
+  the taps (top-101). At the least width both extractions read the same wire.
+  The nets driven from the west column (the climb, lane 0's drop and its
+  risers) keep four times the least spacing, because the column's signals
+  coupled 10.4 fF onto lane 0's drop against 7.4 fF onto lane 1's, and lane
+  0's tap came 8 ps after the others (top-51). The H's centre stands 15 um
+  west of the midpoint of the outer drops, because the west arm's wire came
+  about 9 ps slower than the east one's (top-123), and a buffer beside the
+  table's pin drives it alone, because its branch of single-load stages came
+  11.5 ps before the earliest lane.
+* Risers, roots and the top's trees are LVT, like the partitions' trees, so
+  that the top's registers scale between corners as the partitions' do.
+* The registers that take the top's inputs with no register between stand
+  ahead of the partitions' mean arrival, by 4% of it at FF and 2% at SS. An input's minimum delay of
+  0 counts from the register nearest the top's mean, a port path has no
+  common clock path to credit, and the early and late arrivals of one clock
+  path differ by about a fifth of it (the derates and the range of each
+  cell's input capacitance), so every input needs about 90 ps of data path at
+  FF into a register at the mean, and a little over twice that at SS. The
+  ingress skids' gated units hang on the early roots at the H's west and
+  east points, the other input registers on roots of their own beside the
+  strip roots, and their delay chains take RVT buffers, which are slower at
+  SS against FF than LVT, so that a unit can lead more at FF than at SS.
 * Extracted, the lanes' registers stand 268 ps and the table's 242 ps below
   their pins on average (top-41), 24 and 31 ps less than their own tree steps
   estimate. The midpoint between the shortest and the longest clock tree
@@ -446,7 +463,10 @@ with what the total leaves it in brackets.
   of each clock path beyond the first branch. The bus inputs keep none
   (Timing budgets). With 40 ps every cross-partition hold group of top-51
   passes at SS and FF, the least by 11.2 ps at FF from lane 2 to the top
-  (Clock arrival and cross-partition hold).
+  (Clock arrival and cross-partition hold). Since the table's branch leaves
+  from the clock pin (top-136), a path between the table and a lane shares
+  only the clock pin; flat timing of top-136 passes hold in every
+  group and misses setup by 4.9 ps from the table into lane 1.
 * Counted by the target check, which takes every hold cell, hold cells are
   4.16% of the lane's cell area (lane-29), 6.18% of the table's (table-25)
   and 14.04% of the top's (top-80), against under 7%. Most of the top's
@@ -831,6 +851,18 @@ Clock tree and trunk
   lane's. The tap spread is 5.6 ps in top-111, and the top's estimates take
   layer values for M8 and M9 (The trunk in sign-off's extraction, Trunk on
   M8 and M9).
+* 931cf73. The trunk runs on M6 and M7 at 0.032 um, within the top's
+  layer limit, with repeaters at each corner; the table's branch leaves the
+  clock pin through a buffer of its own and runs along the south strip; and
+  the registers that take the top's inputs stand 4% ahead of the partitions'
+  mean at FF and 2% at SS. The trunk on M8 and M9 failed the top's routing
+  check on 280 nets in the whole run of top-116. Tap spread 2.2 ps,
+  sign-off hold at FF -10.5 ps against -75.3 ps, and sign-off setup
+  -69.6 ps against +0.6 ps (The trunk on M6 and M7, and the input registers
+  ahead of the mean).
+* 7927bc4. The top's layer values are set from the floorplan on and stamped
+  with it. A local build had kept a floorplan made with them, the clean
+  build of ci-20 made one without, and the two trees differed (same record).
 
 Power grid
 ~~~~~~~~~~

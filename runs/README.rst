@@ -224,6 +224,37 @@ lane-33     encap_lane    whole run   +3.5    0       +7.2     --        ok   12
 table-31    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
 top-116     top           whole run   +0.6    0       -87.8    --        --   9,712   64,066
 top-117     top           final       -48.0   -1009   +1.6     --        0    9,931   67,782
+top-118     top           final       -16.1   -458    +1.8     --        --   9,946   68,726
+top-119     top           final       -50.1   -5909   -13.2    --        0    10,062  69,272
+top-119     top           sign-off    -46.6   --      -21.8    --        --   10,062  69,272
+top-120     top           final       -43.8   -811    -4.3     --        0    --      --
+top-121     top           final       -95.5   --      -10.8    --        0    --      --
+top-122     top           final       -214.9  --      +2.4     --        0    --      --
+top-123     top           final       -41.0   --      -16.8    --        0    --      --
+top-123     top           sign-off    -50.9   --      -29.0    --        --   --      --
+top-124     top           final       -78.8   --      -7.8     --        0    --      --
+top-125     top           final       -98.8   --      -1.0     --        0    --      --
+top-126     top           final       -80.6   --      -9.6     --        0    --      --
+top-127     top           final       -37.9   --      -12.3    --        0    --      --
+top-127     top           sign-off    -39.9   --      -23.6    --        --   --      --
+top-128     top           final       -56.4   --      -6.4     --        0    --      --
+top-128     top           sign-off    -54.6   --      -21.8    --        --   --      --
+top-129     top           final       -75.9   --      -30.8    --        0    --      --
+top-129     top           sign-off    -68.2   --      -40.9    --        --   --      --
+top-130     top           final       -117.8  --      -30.9    --        0    --      --
+top-131     top           final       -126.5  --      -15.1    --        0    --      --
+top-131     top           sign-off    -117.0  --      -22.1    --        --   --      --
+top-132     top           final       -87.8   --      -14.2    --        0    --      --
+top-132     top           sign-off    -85.8   --      -15.4    --        --   --      --
+top-133     top           final       -73.3   --      -21.3    --        0    --      --
+top-133     top           sign-off    -71.5   --      -23.0    --        --   --      --
+top-134     top           final       -56.4   --      -6.4     --        0    --      --
+top-135     top           final       -123.8  -13864  +4.3     --        0    10,173  71,282
+top-135     top           sign-off    -122.3  --      -8.0     --        --   10,173  71,282
+top-136     top           final       -83.5   -14162  +4.9     --        0    10,246  72,403
+top-136     top           sign-off    -69.6   --      -10.5    --        --   10,246  72,403
+top-137     top           final       -123.6  -13910  +4.4     --        0    10,158  71,041
+top-136     top           whole run   -69.6   -8301   -10.5    --        ok   10,246  72,403
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -326,6 +357,16 @@ Records
   trunk of top-101 again, the layout of top-114) and ci-20, the CI dry run
   of its scripts, whose top differed from top-117 and failed the gate;
   commit ea93338 takes the trunk on M8 and M9 back.
+* ci-22 is the CI dry run of commit c5f5252 on a clean clone: exit 0 in
+  about 1,080 s; its routed top equals top-136 (the same final DEF) and its
+  partitions lane-33 and table-31, and the gate and every own check pass or
+  hold only listed items.
+* ``top_trunk_m7.rst``: the trunk back on M6 and M7 at least width, the
+  table's branch along the south strip, the registers that take the top's
+  inputs ahead of the partitions' mean, and the cause of the difference
+  between top-117 and ci-20 (top-118 to top-137; top-136 is the layout of
+  commit 931cf73). Top-118's row is its routed repair's report, as that run
+  was stopped before its final stage; sign-off rows are ``--only slack``.
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat
