@@ -255,6 +255,8 @@ top-136     top           final       -83.5   -14162  +4.9     --        0    10
 top-136     top           sign-off    -69.6   --      -10.5    --        --   10,246  72,403
 top-137     top           final       -123.6  -13910  +4.4     --        0    10,158  71,041
 top-136     top           whole run   -69.6   -8301   -10.5    --        ok   10,246  72,403
+top-138     top           final       -74.8   --      +4.4     --        0    --      --
+top-138     top           sign-off    -68.2   -6897   -11.8    --        --   --      --
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records

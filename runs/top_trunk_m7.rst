@@ -179,11 +179,21 @@ top-134  top-128 again: the same figures
 top-135  lead 4% at FF, none at SS, RVT chains for the input units
 top-136  top-135 with 2% at SS (committed)
 top-137  top-135 with 6% at FF: flow setup -123.6 ps
+top-138  top-136 with LVT chains for the gated input units (not in main)
 =======  ================================================================
+
+Top-138 takes LVT chains for the ingress skids' gated units and keeps RVT
+for the units beside the strip roots. The routed trim then left
+``g_ingress[1]``'s unit 12.2 ps from its aims at worst, against 22.6 ps in
+top-136. Sign-off (``--only slack,clocks``) reads setup -68.2 ps on 412
+ends and hold -11.8 ps at FF on 280 ends, and the clock report a tap spread
+of 3.8 ps and 43.7 ps of skew in the top. The sign-off run was stopped
+before its clocks check ended, so the port skew at FF was not read. It is the next step for that check and needs a
+whole run.
 
 Top-127 read the best setup, but the lead of 7% spread the top's registers
 over 68.6 ps against the 60 ps allowed within a level. Not run or not
 checked: sign-off on top-118, top-120 to top-122, top-124 to top-126,
-top-130 and top-137; the nets above M7 were counted in the DEFs of top-119,
-top-120, top-123, top-127 to top-129 and top-131 to top-136, and none was
-found.
+top-130 and top-137, and the clocks check on every trial; the nets above M7
+were counted in the DEFs of top-119, top-120, top-123, top-127 to top-129
+and top-131 to top-136 and top-138, and none was found.
