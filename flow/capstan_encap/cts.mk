@@ -39,9 +39,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # at SS is that of the partitions' registers, less the lead of a unit whose
 # registers take the top's inputs (TOP_INPUT_LEAD_SLOW in top.mk).
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# The input units' chains take RVT buffers, which are 2.1 times as slow at SS
+# The input roots' chains take RVT buffers, which are 2.1 times as slow at SS
 # as at FF against 1.7 for LVT, so that such a unit can stand ahead at FF and
-# on time at SS.
+# on time at SS. The ingress skids' gated units keep LVT: they hang on the
+# early roots, and their chains are long enough that RVT carried them 1.58
+# times as late at SS as at FF, against 1.45 for their aims (top-136).
 export TOP_INPUT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_DELAY_STAGES = 12
 

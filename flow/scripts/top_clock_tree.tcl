@@ -253,7 +253,7 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # Risers and roots take LVT cells, like the partitions' trees. A unit whose
 # path is mostly trunk and riser wire still stands about 1.34 times as late
 # at SS as at FF, against 1.42 for the partitions' registers (top-123 with
-# SLVT risers, top-126 with LVT), so the input units' chains take RVT
+# SLVT risers, top-126 with LVT), so the chains of the input roots take RVT
 # buffers (TOP_INPUT_DELAY_BUFFER).
 #
 # Beside each lane's tap the branch also feeds the top's own registers: a root
@@ -537,7 +537,11 @@ proc balance_top_registers {} {
     set mean [clock_mean_arrival [lindex $unit 2]]
     set lead [unit_lead [lindex $unit 2] $inputs slow]
     dict set targets [lindex $unit 0] [expr {$target * (1.0 - $lead)}]
-    dict set masters [lindex $unit 0] [expr {[unit_lead [lindex $unit 2] $inputs] > 0 ? $::env(TOP_INPUT_DELAY_BUFFER) : $::env(TOP_DELAY_BUFFER)}]
+    set master $::env(TOP_DELAY_BUFFER)
+    if {[unit_lead [lindex $unit 2] $inputs] > 0 && [string match clock_root_* [lindex $unit 0]]} {
+      set master $::env(TOP_INPUT_DELAY_BUFFER)
+    }
+    dict set masters [lindex $unit 0] $master
     dict set means [lindex $unit 0] $mean
     dict set first [lindex $unit 0] $mean
     dict set steps [lindex $unit 0] 0.0
