@@ -36,16 +36,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # REGISTERS AT THE PARTITIONS' INSERTION
 # After the tree, each root of the top's registers and each of its clock gates
 # gets up to TOP_DELAY_STAGES delay buffers, until its registers' mean arrival
-# at SS is that of the partitions' registers, less the lead of a unit whose
-# registers take the top's inputs (TOP_INPUT_LEAD_SLOW in top.mk).
+# at SS is that of the partitions' registers. A unit whose registers take the
+# top's inputs aims ahead of that at FF (TOP_INPUT_LEAD in top.mk), and its
+# chain takes the buffer whose ratio of SS to FF delay fits its two targets
+# best: SLVT is about 1.6 times as slow at SS as at FF, LVT 1.8 and RVT 2.0.
+# The south input roots stand a few stages down the table's branch and take
+# chains of 12 to 20 buffers.
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# The input roots' chains take RVT buffers, which are 2.1 times as slow at SS
-# as at FF against 1.7 for LVT, so that such a unit can stand ahead at FF and
-# on time at SS. The ingress skids' gated units keep LVT: they hang on the
-# early roots, and their chains are long enough that RVT carried them 1.58
-# times as late at SS as at FF, against 1.45 for their aims (top-136).
-export TOP_INPUT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-export TOP_DELAY_STAGES = 12
+export TOP_INPUT_DELAY_BUFFERS = BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+export TOP_DELAY_STAGES = 20
 
 # REPAIR
 # Hold is repaired at the slow and the fast corner with a margin for the

@@ -33,13 +33,26 @@ TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tc
 # percent at SS, in the tree step and on routed wires. An input's minimum
 # delay of 0 counts from the register nearest the top's mean, and a port path
 # shares no clock path to credit, so a capture register behind that one needs
-# hold cells for the whole difference, and hold binds at FF.
-TOP_INPUT_LEAD = 4
-TOP_INPUT_LEAD_SLOW = 2
+# hold cells for the whole difference at FF, and those cells are about twice
+# as slow at SS, where the same register's setup binds. Where most of a
+# unit's input registers also drive outputs (the egress skids' control and
+# output selects), what its clock gives the input side it takes from the
+# output side, and the unit leads by TOP_DUAL_LEAD and TOP_DUAL_LEAD_SLOW.
+TOP_INPUT_LEAD = 5
+TOP_INPUT_LEAD_SLOW = 0
+TOP_DUAL_LEAD = 3
+TOP_DUAL_LEAD_SLOW = 0
+
+# Hold cells on the top's port paths are bought at FF and paid at SS, where
+# the same paths' setup binds. An RVT hold cell is about 2.0 times as slow at
+# SS as at FF and its LVT twin 1.8 times, so the top's repair in the tree step
+# and on routed wires takes no RVT buffers.
+TOP_HOLD_DONT_USE = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUF*_ASAP7_75t_R
 
 # The flow of the top, with the tool hook that keeps the clock trunk to its layers.
 top_orfs = $(call orfs,capstan_encap) TOP_TRUNK_ROUTING=$(CURDIR)/$(TOP_TRUNK_ROUTING) \
-  TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW)
+  TOP_GATED_CTS_ARGS='$(TOP_GATED_CTS_ARGS)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) TOP_DUAL_LEAD=$(TOP_DUAL_LEAD) TOP_DUAL_LEAD_SLOW=$(TOP_DUAL_LEAD_SLOW) \
+  LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)'
 # top_def STAGE writes the DEF of a stage's database.
 top_def = LAYOUT_DB=$(TOP_BUILD)/$(1).odb LAYOUT_DEF=$(TOP_BUILD)/$(1).def \
   $(call layout_script,flow/scripts/write_def.tcl,$(TOP_BUILD)/$(1)_def.log)
@@ -133,7 +146,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.def
 # CLOCK TREE
 # The tree starts from the repaired placement, which the stock tree step would skip.
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
-	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,capstan_encap) $(TOP_GATED_CTS_ARGS) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW))
+	$(call stamp,$@,$< flow/capstan_encap/cts.mk constraints/capstan_encap.sdc $(TOP_CTS_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(call layout_args,capstan_encap) $(TOP_GATED_CTS_ARGS) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW) $(TOP_DUAL_LEAD) $(TOP_DUAL_LEAD_SLOW) $(TOP_HOLD_DONT_USE))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/place.def
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
@@ -168,9 +181,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 # the repair hook runs after them.
 TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl flow/scripts/hold_trim.tcl
 
-# A unit gains at most TOP_TRIM_STAGES chain buffers, and the first buffer of
-# its chain takes one of TOP_TRIM_SIZES.
+# A unit gains at most TOP_TRIM_STAGES chain buffers, its chain takes one of
+# TOP_TRIM_MASTERS (the first the default), and the first buffer of its chain
+# takes one of TOP_TRIM_SIZES in the chain's threshold voltage.
 TOP_TRIM_STAGES = 6
+TOP_TRIM_MASTERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
 TOP_TRIM_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # An RVT cell on a setup miss takes its LVT twin where its paths keep this
@@ -178,7 +193,7 @@ TOP_TRIM_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_AS
 TOP_HOLD_TRIM_MARGIN = 5
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_MASTERS) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN) $(TOP_HOLD_DONT_USE) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW) $(TOP_DUAL_LEAD) $(TOP_DUAL_LEAD_SLOW))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
@@ -186,7 +201,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
 	  ECO_REPAIR=flow/scripts/top_clock_trim.tcl TOP_ROUTED_REPAIR=$(ECO_REPAIR) TOP_VIEWS=$(TOP_VIEWS) \
-	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) \
+	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_MASTERS='$(TOP_TRIM_MASTERS)' TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) TOP_DUAL_LEAD=$(TOP_DUAL_LEAD) TOP_DUAL_LEAD_SLOW=$(TOP_DUAL_LEAD_SLOW) HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_capstan_encap)' REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
 	cp $@ $(TOP_RESULTS)/5_route.odb

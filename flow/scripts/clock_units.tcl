@@ -122,19 +122,45 @@ proc input_registers {} {
   return $found
 }
 
-# unit_lead REGISTERS INPUTS SCENE gives the share of the partitions' mean
-# arrival by which a unit stands ahead of it at one corner: where most of its
-# registers take inputs, TOP_INPUT_LEAD percent at FF and TOP_INPUT_LEAD_SLOW
-# percent at SS, else none.
-proc unit_lead {registers inputs {scene fast}} {
+# output_registers names the registers that reach the top's functional
+# output ports with no register between, as a dictionary.
+proc output_registers {} {
+  set found {}
+  set ports {}
+  foreach port [get_ports -filter "direction == output" *] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  foreach pin [get_fanin -to $ports -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
+# unit_lead REGISTERS INPUTS SCENE OUTPUTS gives the share of the partitions'
+# mean arrival by which a unit stands ahead of it at one corner: where most of
+# its registers take inputs, TOP_INPUT_LEAD percent at FF and
+# TOP_INPUT_LEAD_SLOW percent at SS, or TOP_DUAL_LEAD and TOP_DUAL_LEAD_SLOW
+# where most of those also drive outputs, else none.
+proc unit_lead {registers inputs {scene fast} {outputs {}}} {
   set count 0
+  set both 0
   foreach pin $registers {
-    if {[dict exists $inputs [get_full_name [get_cells -of_objects $pin]]]} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $inputs $name]} {
       incr count
+      if {[dict exists $outputs $name]} {
+        incr both
+      }
     }
   }
   if {2 * $count <= [llength $registers]} {
     return 0.0
   }
-  expr {($scene eq "slow" ? $::env(TOP_INPUT_LEAD_SLOW) : $::env(TOP_INPUT_LEAD)) / 100.0}
+  set kind [expr {2 * $both > $count ? "DUAL" : "INPUT"}]
+  expr {$::env(TOP_${kind}_LEAD[expr {$scene eq "slow" ? "_SLOW" : ""}]) / 100.0}
 }

@@ -253,8 +253,7 @@ set east [branch $centre [list [list $centre_x $north_y] [list $east_x $north_y]
 # Risers and roots take LVT cells, like the partitions' trees. A unit whose
 # path is mostly trunk and riser wire still stands about 1.34 times as late
 # at SS as at FF, against 1.42 for the partitions' registers (top-123 with
-# SLVT risers, top-126 with LVT), so the chains of the input roots take RVT
-# buffers (TOP_INPUT_DELAY_BUFFER).
+# SLVT risers, top-126 with LVT).
 #
 # Beside each lane's tap the branch also feeds the top's own registers: a root
 # buffer for those in the channels and the west column, and a riser up the
@@ -267,6 +266,7 @@ set south_y [expr {([microns [$core yMin]] + [microns [[[lindex $lanes 0] getBBo
 set table_root [node clock_table_root $root_x [expr {$clock_y - 1.0}] $tap_buffer $clock_net]
 set branch_nets {}
 set roots {}
+set input_roots {}
 foreach tap $taps source [list $west $west $east $east $table_root] from_x [list $west_x $west_x $east_x $east_x $climb_x] {
   lassign $tap name pin drop_x tap_y
   if {$name eq $table_name} {
@@ -303,9 +303,51 @@ foreach tap $taps source [list $west $west $east $east $table_root] from_x [list
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
     lappend roots [list [node clock_root_gates_${side}_$name [expr {$drop_x + 1.0}] $strip_y $root_buffer $riser] $drop_x $strip_y gates]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-    lappend roots [list [node clock_root_inputs_${side}_$name $drop_x [expr {$strip_y + 1.0}] $root_buffer $riser] $drop_x $strip_y inputs]
-    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
   }
+  lappend input_roots $name
+}
+
+# ROOTS FOR INPUTS
+# The registers that take the top's inputs aim ahead of the rest at FF and on
+# time at SS (TOP_INPUT_LEAD), which asks for a clock path about 1.5 times as
+# slow at SS as at FF, against 1.42 for the partitions' registers and 1.35 to
+# 1.38 for the trunk, risers and roots. Behind a riser the input registers
+# stood 6 to 14 ps after the top's mean at FF and 3 to 20 ps before it at SS
+# in sign-off (top-136), and no chain could move one corner without the
+# other. Each lane's input roots take the clock earlier instead, so that a
+# chain of delay buffers makes up most of their insertion and sets the ratio:
+# the north root from the first stage of the lane's branch, at the top of its
+# drop, and the south root from the nearest stage of the table's branch
+# along the south strip. A root on an inverted net is an inverter.
+proc nearest_stage {prefix x y} {
+  set nearest ""
+  set distance 1e9
+  foreach inst $::trunk_cells {
+    if {![string match $prefix* [$inst getName]]} continue
+    lassign [$inst getLocation] stage_x stage_y
+    set length [expr {abs([microns $stage_x] - $x) + abs([microns $stage_y] - $y)}]
+    if {$length < $distance} {
+      set nearest [[$inst findITerm Y] getNet]
+      set distance $length
+    }
+  }
+  return $nearest
+}
+proc inputs_root {name x y source} {
+  set master $::env(TOP_ROOT_BUFFER)
+  if {[dict get $::inversions [$source getName]] % 2} {
+    set master $::env(TOP_RISER_REPEATER)
+  }
+  set net [node $name $x $y $master $source]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  return $net
+}
+foreach name $input_roots {
+  set drop_x [lindex [lsearch -inline -index 0 $taps $name] 2]
+  set source [nearest_stage clock_branch_$name $drop_x $north_y]
+  lappend roots [list [inputs_root clock_root_inputs_north_$name [expr {$drop_x + 1.0}] [expr {$north_y + 1.0}] $source] $drop_x $north_y inputs]
+  set source [nearest_stage clock_branch_$table_name $drop_x $south_y]
+  lappend roots [list [inputs_root clock_root_inputs_south_$name [expr {$drop_x + 1.0}] [expr {$south_y + 1.0}] $source] $drop_x $south_y inputs]
 }
 
 # The gates whose own trees are the deepest hang on early roots at the H's
@@ -321,12 +363,11 @@ foreach source [list $west $east] name {west east} x [list $west_x $east_x] {
 # SINKS ON THE ROOTS
 # Each of the top's registers goes to the nearest root for registers, each
 # clock gate to the nearest root for gates. A register that takes a top input
-# with no register between goes to the nearest root for inputs, beside the
-# strip roots, because its unit aims ahead of the rest (TOP_INPUT_LEAD). On a
-# strip root among the counters, the ingress counters' first registers came
-# 22 ps after the top's mean at FF, and all 256 of them missed hold at FF in
-# sign-off (top-119). A gate's root is a buffer beside
-# the registers' root with no tree of its own. With the gates on the
+# with no register between goes to the nearest root for inputs, because its
+# unit aims ahead of the rest (TOP_INPUT_LEAD). On a strip root among the
+# counters, the ingress counters' first registers came 22 ps after the top's
+# mean at FF, and all 256 of them missed hold at FF in sign-off (top-119). A
+# gate's root is a buffer beside the registers' root with no tree of its own. With the gates on the
 # registers' roots the tree builder hung one gate twelve buffers below its
 # root, and that gate's 1,284 registers came 240 ps after the rest.
 set inputs [input_registers]
@@ -510,42 +551,113 @@ foreach tap $taps {
 # counters' port registers). After the tree, each root of registers and each
 # clock gate of the top gets a chain of delay buffers ahead of it, one buffer
 # a round, until the mean arrival of its registers is within half a buffer of
-# the partitions' registers. Three buffers ahead of every root alike left the
-# shallow trees early and made the deep ones late.
+# the partitions' registers at SS, or, for an input unit, while a buffer
+# brings it nearer its targets at SS and FF together. Three buffers ahead of
+# every root alike left the shallow trees early and made the deep ones late.
 #
 # A partition's registers stand midway between the shortest and the longest
 # clock tree path of its slow view, after the arrival at its clock pin. That
 # midpoint came within 2 ps of the routed lane's and table's mean insertion,
 # where their own tree steps had estimated 24 and 31 ps more.
-proc balance_top_registers {} {
+#
+# An input unit's targets ask for more delay at SS, relative to FF, than its
+# tree gives, and its chain takes the one of TOP_INPUT_DELAY_BUFFERS whose
+# own ratio of SS to FF delay comes nearest what is missing. Each buffer's
+# step is measured once, ahead of the first input unit.
+proc chain_buffer {name input master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst $name] getLocation] x y
+  if {[string match clock_root_* $name]} {
+    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_nets -of_objects $input]
+  }
+  insert_buffer -buffer_cell $master -load_pins $input \
+    -buffer_name clock_delay_[string map {. _ [ _ ] _} $name]_ -net_name clock_delay_net_ \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc unit_miss {means steps targets} {
+  set miss 0.0
+  foreach scene {slow fast} {
+    set miss [expr {max($miss, abs([dict get $means $scene] + [dict get $steps $scene] - [dict get $targets $scene]))}]
+  }
+  return $miss
+}
+
+proc balance_top_registers {} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  set target [partition_mean_arrival]
+  set scenes {slow fast}
+  set partitions {}
+  foreach scene $scenes {
+    dict set partitions $scene [partition_mean_arrival $scene]
+  }
   set units [clock_units]
   set inputs [input_registers]
+  set outputs [output_registers]
 
   set means {}
+  set first {}
+  set targets {}
+  set is_input {}
+  foreach unit $units {
+    lassign $unit name input registers
+    foreach scene $scenes {
+      dict set means $name $scene [clock_mean_arrival $registers $scene]
+      dict set targets $name $scene [expr {[dict get $partitions $scene] * (1.0 - [unit_lead $registers $inputs $scene $outputs])}]
+    }
+    dict set first $name [dict get $means $name]
+    dict set is_input $name [expr {[unit_lead $registers $inputs] != 0}]
+  }
+
+  # One buffer of each candidate ahead of the first input unit.
+  set zero [dict create slow 0.0 fast 0.0]
+  set candidates [concat [list $::env(TOP_DELAY_BUFFER)] $::env(TOP_INPUT_DELAY_BUFFERS)]
+  set probe [lsearch -inline -index 0 $units [lindex [dict keys [dict filter $is_input value 1]] 0]]
+  set master_steps {}
+  foreach master $candidates {
+    if {$probe eq ""} {
+      dict set master_steps $master $zero
+      continue
+    }
+    lassign $probe name input registers
+    set buffer [chain_buffer $name $input $master]
+    estimate_parasitics -placement
+    foreach scene $scenes {
+      dict set master_steps $master $scene [expr {[clock_mean_arrival $registers $scene] - [dict get $means $name $scene]}]
+    }
+    remove_buffers [list $buffer]
+    utl::info FLW 946 [format "Delay buffer %s: %.1f ps at SS and %.1f ps at FF." $master \
+      [dict get $master_steps $master slow] [dict get $master_steps $master fast]]
+  }
+  estimate_parasitics -placement
+
+  set masters {}
   set steps {}
   set counts {}
-  set targets {}
-  set masters {}
   foreach unit $units {
-    set mean [clock_mean_arrival [lindex $unit 2]]
-    set lead [unit_lead [lindex $unit 2] $inputs slow]
-    dict set targets [lindex $unit 0] [expr {$target * (1.0 - $lead)}]
+    set name [lindex $unit 0]
     set master $::env(TOP_DELAY_BUFFER)
-    if {[unit_lead [lindex $unit 2] $inputs] > 0 && [string match clock_root_* [lindex $unit 0]]} {
-      set master $::env(TOP_INPUT_DELAY_BUFFER)
+    if {[dict get $is_input $name]} {
+      set need_slow [expr {[dict get $targets $name slow] - [dict get $means $name slow]}]
+      set need_fast [expr {[dict get $targets $name fast] - [dict get $means $name fast]}]
+      set best 1e9
+      foreach candidate $::env(TOP_INPUT_DELAY_BUFFERS) {
+        set step [dict get $master_steps $candidate]
+        set ratio [expr {[dict get $step slow] / max(0.1, [dict get $step fast])}]
+        set gap [expr {$need_fast > 0.1 ? abs($need_slow / $need_fast - $ratio) : -$ratio}]
+        if {$gap < $best} {
+          set master $candidate
+          set best $gap
+        }
+      }
     }
-    dict set masters [lindex $unit 0] $master
-    dict set means [lindex $unit 0] $mean
-    dict set first [lindex $unit 0] $mean
-    dict set steps [lindex $unit 0] 0.0
-    dict set counts [lindex $unit 0] 0
+    dict set masters $name $master
+    dict set steps $name [dict get $master_steps $master]
+    dict set counts $name 0
   }
 
   set added {}
@@ -553,34 +665,34 @@ proc balance_top_registers {} {
     set grown {}
     foreach unit $units {
       lassign $unit name input
-      if {[dict get $means $name] + [dict get $steps $name] / 2 >= [dict get $targets $name]} continue
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      if {[string match clock_root_* $name]} {
-        unset_dont_touch [get_cells $name]
-        unset_dont_touch [get_nets -of_objects $input]
+      if {[dict get $is_input $name]} {
+        if {[unit_miss [dict get $means $name] [dict get $steps $name] [dict get $targets $name]] >=
+            [unit_miss [dict get $means $name] $zero [dict get $targets $name]] - 0.5} continue
+      } elseif {[dict get $means $name slow] + [dict get $steps $name slow] / 2 >= [dict get $targets $name slow]} {
+        continue
       }
-      set buffer [insert_buffer -buffer_cell [dict get $masters $name] -load_pins $input \
-        -buffer_name clock_delay_[string map {. _ [ _ ] _} $name]_ -net_name clock_delay_net_ \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-      lappend added [get_full_name $buffer]
+      lappend added [get_full_name [chain_buffer $name $input [dict get $masters $name]]]
       dict incr counts $name
       lappend grown $unit
     }
     if {![llength $grown]} break
     estimate_parasitics -placement
     foreach unit $grown {
-      set name [lindex $unit 0]
-      set mean [clock_mean_arrival [lindex $unit 2]]
-      dict set steps $name [expr {$mean - [dict get $means $name]}]
-      dict set means $name $mean
+      lassign $unit name - registers
+      foreach scene $scenes {
+        set mean [clock_mean_arrival $registers $scene]
+        dict set steps $name $scene [expr {$mean - [dict get $means $name $scene]}]
+        dict set means $name $scene $mean
+      }
     }
   }
 
   foreach unit $units {
     set name [lindex $unit 0]
-    utl::info FLW 940 [format "Clock %s: %d registers from %.1f to %.1f ps with %d delay buffers, target %.1f ps." \
-      $name [llength [lindex $unit 2]] [dict get $first $name] [dict get $means $name] [dict get $counts $name] [dict get $targets $name]]
+    utl::info FLW 940 [format "Clock %s: %d registers from %.1f / %.1f to %.1f / %.1f ps with %d of %s, targets %.1f / %.1f ps." \
+      $name [llength [lindex $unit 2]] [dict get $first $name slow] [dict get $first $name fast] \
+      [dict get $means $name slow] [dict get $means $name fast] [dict get $counts $name] [dict get $masters $name] \
+      [dict get $targets $name slow] [dict get $targets $name fast]]
   }
   if {[llength $added]} {
     set_dont_touch $added
@@ -590,4 +702,10 @@ proc balance_top_registers {} {
   set_dont_touch $::top_trunk_nets
   detailed_placement
   estimate_parasitics -placement
+
+  # The repair that follows the tree takes no RVT buffers for hold
+  # (TOP_HOLD_DONT_USE in top.mk).
+  if {[info exists ::env(LEVEL_HOLD_DONT_USE)] && $::env(LEVEL_HOLD_DONT_USE) ne ""} {
+    set_dont_use $::env(LEVEL_HOLD_DONT_USE)
+  }
 }
