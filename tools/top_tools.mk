@@ -14,8 +14,10 @@ TOP_TRUNK_ROUTING := tools/top_trunk_routing.tcl
 # trees to 230 to 260 ps, against 120 to 160 for the rest.
 TOP_GATED_CTS_ARGS := -no_timing
 
-# The top's routed repair aims at 5 ps of hold on extracted wires, as the
-# table's does.
-ECO_HOLD_MARGIN_capstan_encap := 5
+# The top's routed repair aims at 10 ps of hold on extracted wires. Sign-off
+# reads hold 10 to 15 ps worse than laypnr's extraction where a path leaves a
+# unit that takes its clock early in the tree (the input units) for one
+# behind a riser, because it prices the long trunk wires slower.
+ECO_HOLD_MARGIN_capstan_encap := 10
 # Its hold repair pads no end that already meets that margin, as the lane's.
 ECO_HOLD_ARGS_capstan_encap := -hold_missed_only
