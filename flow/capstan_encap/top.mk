@@ -40,7 +40,7 @@ TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tc
 # output side, and the unit leads by TOP_DUAL_LEAD and TOP_DUAL_LEAD_SLOW.
 TOP_INPUT_LEAD = 5
 TOP_INPUT_LEAD_SLOW = 0
-TOP_DUAL_LEAD = 3
+TOP_DUAL_LEAD = 1
 TOP_DUAL_LEAD_SLOW = 0
 
 # Hold cells on the top's port paths are bought at FF and paid at SS, where
