@@ -257,6 +257,28 @@ top-137     top           final       -123.6  -13910  +4.4     --        0    10
 top-136     top           whole run   -69.6   -8301   -10.5    --        ok   10,246  72,403
 top-138     top           final       -74.8   --      +4.4     --        0    --      --
 top-138     top           sign-off    -68.2   -6897   -11.8    --        --   --      --
+top-139     top           final       -191.7  -98912  +0.8     --        --   --      --
+top-139     top           sign-off    -70.7   -1972   -8.6     --        --   --      --
+top-140     top           final       -164.0  --      -0.9     --        --   --      --
+top-140     top           sign-off    -94.5   -3323   -14.2    --        --   --      --
+top-141     top           final       -36.7   --      -21.0    --        --   --      --
+top-141     top           sign-off    -34.3   -4596   -31.8    --        --   --      --
+top-142     top           final       -55.7   --      -25.5    --        --   --      --
+top-142     top           sign-off    -64.3   -675    -15.7    --        --   --      --
+top-143     top           final       -29.2   --      -3.9     --        --   --      --
+top-143     top           sign-off    -35.9   -274    -15.7    --        --   --      --
+top-144     top           final       -30.6   --      -4.4     --        --   --      --
+top-144     top           sign-off    -40.3   -330    -15.4    --        --   --      --
+top-145     top           final       -24.3   --      -3.0     --        --   --      --
+top-145     top           sign-off    -29.7   -192    -8.8     --        --   --      --
+top-146     top           final       -18.3   --      -6.1     --        --   --      --
+top-147     top           final       -15.8   --      -1.7     --        --   --      --
+top-147     top           sign-off    -16.8   -371    -10.2    --        --   --      --
+top-148     top           final       -24.3   --      -3.0     --        --   --      --
+top-149     top           final       -27.5   -7340   -4.4     --        0    10,660  77,819
+top-149     top           sign-off    -27.1   -422    -7.5     --        --   10,660  77,819
+top-150     top           final       -34.0   -5195   -3.2     --        0    10,607  77,053
+top-150     top           sign-off    -34.3   -593    -7.6     --        --   10,607  77,053
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -369,6 +391,12 @@ Records
   between top-117 and ci-20 (top-118 to top-137; top-136 is the layout of
   commit 931cf73). Top-118's row is its routed repair's report, as that run
   was stopped before its final stage; sign-off rows are ``--only slack``.
+  The same record, section "Input roots on early stages", holds top-138
+  (commit 465ec43, whose whole run was stopped once its clocks check had
+  passed) and top-139 to top-149: the input roots fed from early stages of
+  the tree, chains chosen by their ratio of SS to FF delay, no RVT hold
+  cells at the top and 10 ps of routed hold margin (top-150 is the layout
+  of commit 742dde3).
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat
@@ -378,6 +406,9 @@ Records
   checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
   TT and FF); the model's minimum period is 745.1 ps at SS. handoff-4 is
   the same on top-101, all checks passing, 740.5 ps at SS.
+* handoff-5 is ``make handoff`` on top-150 (commit 742dde3): every view
+  builds and passes its checks; the model's minimum period is 766.4 ps at
+  SS, as the top misses setup.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

@@ -8,7 +8,7 @@ and 75.3 ps at FF. These runs move the trunk back to M6 and M7 and bring the
 registers that take the top's inputs ahead of the reference register. All of
 them start from the placement of commit 1b83cbc (place.def unchanged since),
 on lane-33 and table-31, and rerun the tree step onwards. Top-136 is the
-layout of commit 931cf73.
+layout of commit 931cf73, and top-150 that of commit 742dde3.
 
 Cause of the build-to-build difference
 --------------------------------------
@@ -124,8 +124,8 @@ What is left on top-136:
   Flat timing reads setup -4.9 ps from the table's response into lane 1,
   which passed by 30.4 ps on top-116.
 
-Whole run
----------
+Whole run of top-136
+--------------------
 
 ``signoff run signoff/capstan_encap.toml --record -j 6`` on top-136, with
 lane-33 and table-31 (their whole runs stand, their sources unchanged),
@@ -179,17 +179,131 @@ top-134  top-128 again: the same figures
 top-135  lead 4% at FF, none at SS, RVT chains for the input units
 top-136  top-135 with 2% at SS (committed)
 top-137  top-135 with 6% at FF: flow setup -123.6 ps
-top-138  top-136 with LVT chains for the gated input units (not in main)
+top-138  top-136 with LVT chains for the gated input units
+top-139  input roots fed from early stages, long chains, 6% / -3%
+top-140  top-139 with the chain's master chosen on routed wires
+top-141  top-138 with no RVT hold cells or buffers in the top's repair
+top-142  top-140 with no lag at SS, the other units balanced at SS alone
+         in the tree step, the trim's fixes (below)
+top-143  top-142 with no RVT hold cells or buffers
+top-144  top-143 with 15 ps of routed hold margin
+top-145  top-143 with a lead of 5% and 10 ps of hold margin
+top-146  top-145 without the buffer at the table's pin (spread 19.0 ps)
+top-147  top-146 with a lead of 3% for units that also drive outputs
+top-148  top-145 with five rounds of routed repair: rounds 4 and 5 undone
+top-149  top-147 with the buffer at the table's pin
+top-150  top-149 with a lead of 1% for units that also drive outputs
+         (committed)
 =======  ================================================================
 
 Top-138 takes LVT chains for the ingress skids' gated units and keeps RVT
 for the units beside the strip roots. The routed trim then left
 ``g_ingress[1]``'s unit 12.2 ps from its aims at worst, against 22.6 ps in
-top-136. Sign-off (``--only slack,clocks``) reads setup -68.2 ps on 412
-ends and hold -11.8 ps at FF on 280 ends, and the clock report a tap spread
-of 3.8 ps and 43.7 ps of skew in the top. The sign-off run was stopped
-before its clocks check ended, so the port skew at FF was not read. It is the next step for that check and needs a
-whole run.
+top-136. Sign-off reads setup -68.2 ps on 412 ends and hold -11.8 ps at FF
+on 280 ends. Its whole run (commit 465ec43) was stopped after 3,721 s, when
+the layout of top-149 had replaced it; by then ``clocks`` had passed the
+port skew at FF (sign-off reported the pending row as no longer needed),
+and routing, lvs, ir, gatesim and mutants had passed.
+
+Input roots on early stages (top-139 to top-149)
+------------------------------------------------
+
+The trunk, risers and roots are about 1.37 times as slow at SS as at FF,
+and the partitions' trees about 1.62 (their views: 275 and 170 ps of
+insertion), so behind a riser the input roots of top-136 stood after the
+top's mean at FF and before it at SS, the wrong way for both checks. Read
+with the flow's extraction against the top's mean (x at FF, y at SS, in
+ps), ``y - 2.1 x`` is what an input's window gains, since its hold cells
+are bought at FF and paid about 2.1 times at SS. It read -22 to -36 for the
+input roots and +63 to +67 for the ingress skids' gated units, which pass.
+
+Each lane's north input root now takes the clock from the first stage of
+the lane's branch and its south input root from the nearest stage of the
+table's branch, so that a chain of 9 to 20 buffers makes up most of their
+insertion, and each input unit's chain takes the SLVT, LVT or RVT buffer
+whose ratio fits its two aims. Top-139 and top-140 (aims 6% ahead at FF
+and 3% behind at SS) took the inputs off the top of the setup list, but
+spread the top's registers over 76 to 137 ps at SS and lost setup on the
+egress outputs and on paths between the top's units. Three causes were
+found and mended for top-142:
+
+* The routed trim could not remove a chain buffer that drives a root: the
+  root is protected, and the removal was refused (``RSZ-0097``) while the
+  trim counted it as done. It now unprotects the root first.
+* Long chains run slower per buffer than the fleet's mean (in top-140 an
+  SLVT chain of 17 read 28 ps a buffer at SS against 23), so a change of
+  master missed by up to 125 ps. The trim now scales another master's step
+  by the chain's own.
+* The lag at SS spread the top's registers at SS, so the aims keep the
+  input units on time at SS.
+
+The registers of the south input roots also drive the egress pins
+(``out_valid``, the ``slice_select`` copies of the output mux). For such a
+register, what the clock gives its input side it takes from its output
+side, and drawn as a straight line through top-136 and top-139 (flow) the
+two sides of lanes 0 to 3 meet at -15, -23, -41 and -36 ps. Two further
+changes widen every input's window instead of moving it:
+
+* The top's repair takes no RVT hold cells or buffers (top-141, top-143).
+  An LVT hold cell costs about 1.8 ps at SS for each ps at FF, against 2.0
+  for RVT, so each input's padding at SS shrinks by about a tenth. The hold
+  cells' share grows, since an LVT cell gives less delay for its area.
+* Units whose input registers mostly drive outputs lead less at FF than the
+  others' 5% (3% in top-147 and top-149, 1% in top-150), which moves the
+  balance of those registers toward their output side.
+
+Sign-off reads hold 10 to 15 ps worse than the flow on paths from the
+input units, which leave the trunk early, to units behind a riser (the
+configuration skid into the decoder's request registers, ``data_stage``
+into ``g_lane_wr``, the egress counters), because its extraction prices the
+long trunk wires slower (top-136: 17 ps later at FF on the top's mean, 8 ps
+later on the gated input units). The routed repair therefore aims at 10 ps
+of hold (commit 46d4905). Without the buffer at the table's pin the table
+came 19 ps before the lanes, over the tap spread's 15 ps (top-146, top-147),
+so top-149 keeps it. Five rounds of routed repair (top-148) gave top-145's
+result again, since each round that mended hold lost more setup and was
+undone.
+
+Flow (final report), ``signoff run ... --only slack`` and the clock report:
+
+=======  ==============  ============  ============  ======  ======  =====
+run      flow setup /    sign-off      sign-off      hold    tap     skew
+         hold (ps)       setup SS      hold FF       cells   spread  in top
+=======  ==============  ============  ============  ======  ======  =====
+top-136  -83.5 / +4.9    -69.6 (439)   -10.5 (285)   13.05%  2.2     40.9
+top-138  -74.8 / +4.4    -68.2 (412)   -11.8 (280)   13.15%  3.8     43.7
+top-139  -191.7 / +0.8   -70.7 (193)   -8.6 (115)    13.40%  10.0    76.3
+top-140  -164.0 / -0.9   -94.5 (162)   -14.2 (125)   12.83%  10.0    136.6
+top-141  -36.7 / -21.0   -34.3 (413)   -31.8 (489)   13.72%
+top-142  -55.7 / -25.5   -64.3 (49)    -15.7 (436)   13.89%
+top-143  -29.2 / -3.9    -35.9 (39)    -15.7 (506)   15.43%  8.5     34.0
+top-144  -30.6 / -4.4    -40.3 (73)    -15.4 (54)    18.53%
+top-145  -24.3 / -3.0    -29.7 (28)    -8.8 (147)    17.28%
+top-146  -18.3 / -6.1                                17.00%  19.0    23.9
+top-147  -15.8 / -1.7    -16.8 (130)   -10.2 (230)   17.17%
+top-149  -27.5 / -4.4    -27.1 (122)   -7.5 (83)     17.16%  4.8     26.0
+top-150  -34.0 / -3.2    -34.3 (148)   -7.6 (61)     16.75%  5.1     39.1
+=======  ==============  ============  ============  ======  ======  =====
+
+Top-139 and top-140 also missed output setup in sign-off (-66.9 and -45.8
+ps) and the clock report's limits (insertion 660.3 and 716.1 ps against
+650, skew in the top 76.3 and 136.6 against 60); later trials passed both.
+The hold cells are the flow's final share; ``make targets``, which counts
+every hold-class cell, reads 19.32% on top-149 and 18.93% on top-150
+(15.15% on top-136). Top-146 and top-148 were not signed off, and the
+clock report was not read on top-141, top-142, top-144, top-145, top-147
+and top-148 (top-147 has the trunk of top-146).
+
+Top-149 read the port registers against sign-off's own parasitics of that
+layout (the router's timer on the SPEF that sign-off's slack check had
+extracted), since its clocks check was not run: the egress control and
+output select registers of lane 1 stood 44.4 ps ahead of the mean at FF,
+12 of 10,069 port registers over the 37 ps allowed. Their unit's chain of
+16 SLVT buffers read about 24 ps faster at FF in sign-off's extraction than
+in the router's, so the trim, which aims on the router's, left it too far
+ahead. Top-150 gives such units a lead of 1%, and the same reading puts its
+worst port register 35.0 ps from the mean, at a cost of 7.2 ps of sign-off
+setup.
 
 Top-127 read the best setup, but the lead of 7% spread the top's registers
 over 68.6 ps against the 60 ps allowed within a level. Not run or not
