@@ -12,7 +12,7 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-136 (commit 931cf73), with the partitions of lane-33 and table-31.
+run top-150 (commit 742dde3), with the partitions of lane-33 and table-31.
 The power figures come from the whole sign-off runs of ``make signoff`` on
 commit afe2adc (signoff-2), whose top (top-98) had another clock trunk.
 
@@ -43,20 +43,21 @@ must drive ``clk`` at least that strongly and close to the pin.
 An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops, and those that take the
-block's inputs stand ahead of the rest. Arrivals from the pin, run top-136:
+block's inputs stand ahead of the rest at FF. Arrivals from the pin, run
+top-150:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 305.5 to  264.2 to  247.2 to
-                                         307.7     267.4     250.8
-registers, latest (insertion)            628.6     503.3     446.9
-top's registers, mean                    545.9     436.0     378.8
-partitions' registers, mean              543.9 to  438.9 to  385.5 to
-                                         563.5     447.7     387.2
+taps, earliest to latest                 305.3 to  264.0 to  246.4 to
+                                         310.4     270.0     253.2
+registers, latest (insertion)            631.3     504.4     446.9
+top's registers, mean                    546.6     440.3     384.9
+partitions' registers, mean              544.0 to  438.8 to  385.0 to
+                                         565.7     449.8     389.3
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, which top-136 meets with 21.4 ps to
+The insertion limit is 650 ps at SS, which top-150 meets with 18.7 ps to
 spare at the table's registers. The means are those of flat timing, each
 register taken midway between its early and late arrival.
 
@@ -322,8 +323,9 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 740.5 ps at SS, over the 740 ps clock by 0.5 ps. It
-  is 548.9 ps at TT and 475.0 ps at FF.
+* The minimum period is 766.4 ps at SS, over the 740 ps clock by 26.4 ps
+  while the top misses setup, 559.7 ps at TT and 542.6 ps at FF (handoff-5,
+  on top-150; handoff-4 on top-101 read 740.5, 548.9 and 475.0 ps).
 
 Checks
 ~~~~~~
@@ -347,6 +349,10 @@ check                           what is compared                               t
                                 against flat timing, and the minimum period,   5 ps at every corner, equal
                                 at SS, TT and FF, within 5 ps                  periods
 ==============================  =============================================  =========================
+
+Handoff-5, ``make handoff`` on top-150 (commit 742dde3), passes the same
+checks: 5,767 signal pins and 602 supply straps, every port of the model
+within 5 ps of flat timing at every corner, and equal periods.
 
 The 5 ps tolerance allows for the model's one table a port, which cannot
 follow the wire behind a pin as flat timing does. ``make handoff-faults``

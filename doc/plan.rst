@@ -363,23 +363,23 @@ partition builds its own tree from its pin to a common insertion target, and
 the top's own registers hang on branches balanced to the partitions'
 registers.
 
-=======================================  ===========  ===========  ===========  ===========
-quantity at SS                           limit        top-80       top-101      top-136
-=======================================  ===========  ===========  ===========  ===========
-insertion, pin to register               650 ps       666.2 ps     648.7 ps     628.6 ps
-pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     307.7 ps
-tap to register (our split)              326 ps       373.5 ps     325.3 ps     320.9 ps
-root of the top to register              650 ps less  n/a          37.8 ps      388.2 ps
-                                         the root's                (39.1 ps)    (423.6 ps)
+=======================================  ===========  ===========  ===========  ===========  ===========
+quantity at SS                           limit        top-80       top-101      top-136      top-150
+=======================================  ===========  ===========  ===========  ===========  ===========
+insertion, pin to register               650 ps       666.2 ps     648.7 ps     628.6 ps     631.3 ps
+pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     307.7 ps     310.4 ps
+tap to register (our split)              326 ps       373.5 ps     325.3 ps     320.9 ps     320.9 ps
+root of the top to register              650 ps less  n/a          37.8 ps      388.2 ps     29.9 ps
+                                         the root's                (39.1 ps)    (423.6 ps)   (56.6 ps)
                                          arrival
-skew, overall                            120 ps       66.3 ps      59.4 ps      54.9 ps
-skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      46.7 ps
-spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      2.2 ps
-=======================================  ===========  ===========  ===========  ===========
+skew, overall                            120 ps       66.3 ps      59.4 ps      54.9 ps      57.3 ps
+skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      46.7 ps      46.7 ps
+spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      2.2 ps       5.1 ps
+=======================================  ===========  ===========  ===========  ===========  ===========
 
 The figures are the clock report on each run's final layout: top-80 is
-main's layout at commit 212a0dd, top-101 that of commit 18059a3 and top-136
-that of commit 931cf73. The clock
+main's layout at commit 212a0dd, top-101 that of commit 18059a3, top-136
+that of commit 931cf73 and top-150 that of commit 742dde3. The clock
 report of top-80 judged taps and roots together against 310 ps (373.5 ps at
 a root of the top); top-101 and top-136 are read with the split below,
 which judges them apart. The root row names the root whose registers come
@@ -424,16 +424,28 @@ the early root ``clock_root_west``, at 226.4 ps).
 * Risers, roots and the top's trees are LVT, like the partitions' trees, so
   that the top's registers scale between corners as the partitions' do.
 * The registers that take the top's inputs with no register between stand
-  ahead of the partitions' mean arrival, by 4% of it at FF and 2% at SS. An input's minimum delay of
-  0 counts from the register nearest the top's mean, a port path has no
-  common clock path to credit, and the early and late arrivals of one clock
-  path differ by about a fifth of it (the derates and the range of each
-  cell's input capacitance), so every input needs about 90 ps of data path at
-  FF into a register at the mean, and a little over twice that at SS. The
-  ingress skids' gated units hang on the early roots at the H's west and
-  east points, the other input registers on roots of their own beside the
-  strip roots, and their delay chains take RVT buffers, which are slower at
-  SS against FF than LVT, so that a unit can lead more at FF than at SS.
+  ahead of the partitions' mean arrival at FF, by 5% of it, and on it at SS.
+  An input's minimum delay of 0 counts from the register nearest the top's
+  mean, a port path has no common clock path to credit, and the early and
+  late arrivals of one clock path differ by about a fifth of it (the
+  derates and the range of each cell's input capacitance), so every input
+  needs about 90 ps of data path at FF into a register at the mean, and its
+  hold cells cost a little under twice that at SS. A lead at FF alone asks
+  for a clock path about 1.5 times as slow at SS as at FF, and the trunk,
+  risers and roots give 1.35 to 1.38, so those units take the clock early:
+  the ingress skids' gated units from the early roots at the H's west and
+  east points, each lane's north input root from the first stage of its
+  branch and its south input root from the nearest stage of the table's
+  branch. A chain of 9 to 20 delay buffers then makes up most of their
+  insertion, in the threshold voltage whose ratio of SS to FF delay fits
+  (SLVT about 1.6, LVT 1.8, RVT 2.0).
+* The registers of the south input roots (the egress skids' control and
+  output selects) also drive the egress pins, and what the clock gives their
+  input side it takes from their output side, so their units lead by 1%.
+* The top's repair takes LVT hold cells, which cost about 1.8 ps at SS for
+  each ps at FF against 2.0 for RVT, and aims at 10 ps of hold, because
+  sign-off reads the paths from the early units into units behind a riser 10
+  to 15 ps worse than the router's extraction.
 * Extracted, the lanes' registers stand 268 ps and the table's 242 ps below
   their pins on average (top-41), 24 and 31 ps less than their own tree steps
   estimate. The midpoint between the shortest and the longest clock tree
@@ -465,12 +477,13 @@ the early root ``clock_root_west``, at 226.4 ps).
   passes at SS and FF, the least by 11.2 ps at FF from lane 2 to the top
   (Clock arrival and cross-partition hold). Since the table's branch leaves
   from the clock pin (top-136), a path between the table and a lane shares
-  only the clock pin; flat timing of top-136 passes hold in every
-  group and misses setup by 4.9 ps from the table into lane 1.
+  only the clock pin; flat timing of top-150 passes hold in every group
+  between levels and misses setup by 17.8 ps from the table into lane 0.
 * Counted by the target check, which takes every hold cell, hold cells are
   4.16% of the lane's cell area (lane-29), 6.18% of the table's (table-25)
-  and 14.04% of the top's (top-80), against under 7%. Most of the top's
-  stand on its own inputs (Timing budgets, Top ports).
+  and 18.93% of the top's (top-150), against under 7%. Most of the top's
+  stand on its own inputs (Timing budgets, Top ports), and its LVT hold
+  cells give less delay for their area than RVT ones.
 
 Power
 -----
@@ -863,6 +876,21 @@ Clock tree and trunk
 * 7927bc4. The top's layer values are set from the floorplan on and stamped
   with it. A local build had kept a floorplan made with them, the clean
   build of ci-20 made one without, and the two trees differed (same record).
+* 465ec43. The ingress skids' gated units take LVT delay chains. With RVT
+  the routed trim had left them 22.6 ps ahead of their aim at FF, and the
+  port registers 40.1 ps from the mean at FF against 37 ps; with LVT the
+  clocks check passed (same record, top-138).
+* 475189b, 46d4905 and 742dde3. Each lane's input roots take the clock from
+  an early stage of its branch or of the table's, and their chains the
+  threshold voltage whose ratio fits; the routed trim chooses each chain's
+  count and master; units whose input registers also drive outputs lead 1%
+  at FF, the others 5%, and none at SS; the top's repair takes LVT hold
+  cells and aims at 10 ps of hold. Sign-off setup went from -68.2 ps on 412
+  ends to -34.3 ps on 148, hold at FF from -11.8 ps on 280 ends to -7.6 ps
+  on 61, flat setup from -82.7 to -30.7 ps, and the hold cells from 15.15%
+  to 18.93% of the top's cell area. With a lead of 3% for those units the
+  port registers stood 44.4 ps from the mean at FF against 37 ps (same
+  record, section Input roots on early stages).
 
 Power grid
 ~~~~~~~~~~
