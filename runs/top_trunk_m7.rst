@@ -294,11 +294,12 @@ every hold-class cell, reads 19.32% on top-149 and 18.93% on top-150
 clock report was not read on top-141, top-142, top-144, top-145, top-147
 and top-148 (top-147 has the trunk of top-146).
 
-Top-149 read the port registers against sign-off's own parasitics of that
-layout (the router's timer on the SPEF that sign-off's slack check had
-extracted), since its clocks check was not run: the egress control and
-output select registers of lane 1 stood 44.4 ps ahead of the mean at FF,
-12 of 10,069 port registers over the 37 ps allowed. Their unit's chain of
+Top-149's clocks check (``signoff run ... --only slack,clocks``) failed
+one item: the egress control and output select registers of lane 1 stood
+44.5 ps ahead of the mean at FF, 12 of 10,069 port registers over the 37 ps
+allowed. The router's timer on the SPEF that sign-off had extracted read the
+same (44.4 ps, the same 12 registers), and that reading is what top-150 was
+judged by before its whole run. Their unit's chain of
 16 SLVT buffers read about 24 ps faster at FF in sign-off's extraction than
 in the router's, so the trim, which aims on the router's, left it too far
 ahead. Top-150 gives such units a lead of 1%, and the same reading puts its
