@@ -889,7 +889,7 @@ Clock tree and trunk
   ends to -34.3 ps on 148, hold at FF from -11.8 ps on 280 ends to -7.6 ps
   on 61, flat setup from -82.7 to -30.7 ps, and the hold cells from 15.15%
   to 18.93% of the top's cell area. With a lead of 3% for those units the
-  port registers stood 44.4 ps from the mean at FF against 37 ps (same
+  port registers stood 44.5 ps from the mean at FF against 37 ps (same
   record, section Input roots on early stages).
 
 Power grid
