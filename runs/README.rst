@@ -279,6 +279,7 @@ top-149     top           final       -27.5   -7340   -4.4     --        0    10
 top-149     top           sign-off    -27.1   -422    -7.5     --        --   10,660  77,819
 top-150     top           final       -34.0   -5195   -3.2     --        0    10,607  77,053
 top-150     top           sign-off    -34.3   -593    -7.6     --        --   10,607  77,053
+top-150     top           whole run   -34.3   -593    -7.6     --        ok   10,607  77,053
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records

@@ -306,6 +306,32 @@ ahead. Top-150 gives such units a lead of 1%, and the same reading puts its
 worst port register 35.0 ps from the mean, at a cost of 7.2 ps of sign-off
 setup.
 
+Whole run of top-150
+--------------------
+
+``signoff run signoff/capstan_encap.toml --record -j 8`` on top-150 (commit
+4611804, the layout of 742dde3), with lane-33 and table-31, took 6,836 s
+and reached every check::
+
+    SIGNOFF OPEN capstan_encap (not signed off): 28 passed; open: slack;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+* ``clocks`` passes (10 of 10), the port skew at FF among them. ``routing``
+  (6 of 6), ``drc``, ``lvs``, ``gatesim`` (24 of 24), ``mutants`` and
+  ``levels`` pass; ``ir`` reads 1.40% on VDD and 1.19% on VSS.
+* ``slack`` is open on its listed rows::
+
+      fail setup/func/SS: -0.034338 ns, u_cfg_decoder.request_opcode[2] to
+      reply_data[50]; 148 of 32362 endpoints miss
+      fail hold/func/FF: -0.007577 ns, g_ingress[0].g_config.u_skid.out_data[45]
+      to u_cfg_decoder.request_first_mac[45]; 61 of 32362 endpoints miss
+
+The own checks on the same layout: verify (four-state run, equivalence of
+every level, scan shift), floorplan-check, clock-report and ``make handoff``
+(handoff-5) pass; targets fail on the top's hold cells (18.93%) and flat
+timing on setup (-30.7 ps, 456 ends), the table into lanes 0 and 1
+(-17.8 ps) and hold at FF (-3.1 ps, 3 ends), each listed.
+
 Top-127 read the best setup, but the lead of 7% spread the top's registers
 over 68.6 ps against the 60 ps allowed within a level. Not run or not
 checked: sign-off on top-118, top-120 to top-122, top-124 to top-126,
