@@ -407,6 +407,9 @@ Records
   checks (ports, LEF, GDS, and the model within 5 ps of flat timing at SS,
   TT and FF); the model's minimum period is 745.1 ps at SS. handoff-4 is
   the same on top-101, all checks passing, 740.5 ps at SS.
+* ci-23 is the CI dry run of commit 7be8248 on a clean clone: exit 0 in
+  1,151 s; its routed top equals top-150 (the same final DEF), and the gate
+  and every own check pass or hold only listed items.
 * handoff-5 is ``make handoff`` on top-150 (commit 742dde3): every view
   builds and passes its checks; the model's minimum period is 766.4 ps at
   SS, as the top misses setup.
