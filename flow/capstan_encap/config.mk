@@ -59,9 +59,13 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
-# The top's own flops form the first chains of the scan ports, stitched by
-# location once the cells have their global places.
+# The top's own flops form the first chains of the scan ports, stitched once
+# the cells have their global places. A chain keeps to one clock gate as long
+# as it can, because a shift path between two gated trees shares only the
+# tree above the gates: stitched by location, 3,200 hold cells stood on such
+# steps in top-150 (11.7% of the hold cells' area).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_ORDER = clock_gate
 export SCAN_CHAIN_PARAMETER = TOP_SCAN_CHAINS
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl

@@ -19,7 +19,7 @@ export TOP_TRUNK_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_LANE_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_TABLE_REPEATER = INVx13_ASAP7_75t_SL
 export TOP_TAP_BUFFER = BUFx24_ASAP7_75t_SL
-export TOP_TABLE_TAP = BUFx24_ASAP7_75t_SL
+export TOP_TABLE_TAP = BUFx12f_ASAP7_75t_SL
 export TOP_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_RISER_REPEATER = INVx13_ASAP7_75t_L
 # Layers and width (um) of the trunk's wires. Sign-off's extraction holds one

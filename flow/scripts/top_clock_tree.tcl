@@ -703,6 +703,30 @@ proc balance_top_registers {} {
   detailed_placement
   estimate_parasitics -placement
 
+  # EGRESS HOLD CELLS
+  # Each egress output bit selects one of two entries, and its hold at FF is
+  # padded once, behind the select, rather than on both entries' wires. A
+  # wire that also carries a scan chain into another unit keeps its padding.
+  set entry_nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(g_egress\[\d+\]\.u_skid\.g_entry\[\d+\]\.)data\[} [string map {\\ ""} [$inst getName]] -> entry]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set leaves 0
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "SI" && [string first $entry [string map {\\ ""} [[$load getInst] getName]]] != 0} {
+          set leaves 1
+        }
+      }
+      if {!$leaves} {
+        $net setDoNotTouch 1
+        incr entry_nets
+      }
+    }
+  }
+  utl::info FLW 948 "Egress entries: $entry_nets output nets kept free of hold cells."
+
   # The repair that follows the tree takes no RVT buffers for hold
   # (TOP_HOLD_DONT_USE in top.mk).
   if {[info exists ::env(LEVEL_HOLD_DONT_USE)] && $::env(LEVEL_HOLD_DONT_USE) ne ""} {
