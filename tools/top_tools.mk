@@ -21,3 +21,11 @@ TOP_GATED_CTS_ARGS := -no_timing
 ECO_HOLD_MARGIN_capstan_encap := 10
 # Its hold repair pads no end that already meets that margin, as the lane's.
 ECO_HOLD_ARGS_capstan_encap := -hold_missed_only
+
+# REPAIR ON SIGN-OFF'S PARASITICS
+# laypnr's last rounds on the top (tools/signoff_repair.tcl), on parasitics
+# that OpenROAD extracts as sign-off does. laypnr's repair prices a share of
+# the period against area and stopped 1.2 ps short on three ends of top-164
+# at its default, so speed is priced higher there.
+TOP_SIGNOFF_REPAIR := tools/signoff_repair.tcl
+TOP_SIGNOFF_ECO_AREA_PER_PERIOD := 30
