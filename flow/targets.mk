@@ -53,9 +53,16 @@ FLAT_BUILD := build/flat
 FLAT_OUT ?= $(FLAT_BUILD)
 FLAT_TOP_STAGE ?= $(TARGETS_TOP_STAGE)
 FLAT_TOP_NETLIST ?= $(if $(filter place,$(FLAT_TOP_STAGE)),$(FLAT_BUILD)/capstan_encap_place.v,$(TOP_BUILD)/$(FLAT_TOP_STAGE).v)
-FLAT_TOP_SPEF ?= $(if $(filter place,$(FLAT_TOP_STAGE)),$(FLAT_BUILD)/capstan_encap_place.spef,$(TOP_BUILD)/$(FLAT_TOP_STAGE).spef)
-FLAT_LANE_SPEF ?= build/encap_lane/final.spef
-FLAT_TABLE_SPEF ?= build/tunnel_table/final.spef
+FLAT_TOP_SPEF ?= $(if $(filter place,$(FLAT_TOP_STAGE)),$(FLAT_BUILD)/capstan_encap_place.spef,$(TOP_BUILD)/$(FLAT_TOP_STAGE)_signoff.spef)
+FLAT_LANE_SPEF ?= build/encap_lane/final_signoff.spef
+FLAT_TABLE_SPEF ?= build/tunnel_table/final_signoff.spef
+
+# Routed levels are read as sign-off extracts them, in OpenROAD
+# (flow/scripts/signoff_parasitics.tcl). With the router's own extraction
+# flat setup read -21.0 ps on top-162, where sign-off read -2.3 ps.
+build/%_signoff.spef: build/%.def flow/scripts/signoff_parasitics.tcl scripts/kit_lefs.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_LEFS='$(if $(filter $(TOP_BUILD)/%,$<),$(TARGETS_TOP_LEFS))' PROJECT_HOME=$(CURDIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/scripts/signoff_parasitics.tcl > $(@:.spef=_spef.log) 2>&1 || { rm -f $@; exit 1; }
 FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 
 $(FLAT_BUILD)/capstan_encap_place.v $(FLAT_BUILD)/capstan_encap_place.spef &: $(TOP_BUILD)/place.def scripts/flat_netlist.tcl

@@ -179,7 +179,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 # The partitions are timed by their routed views at both corners. The chains
 # ahead of the top's clock units are trimmed on the routed wires first, and
 # the repair hook runs after them.
-TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl flow/scripts/hold_trim.tcl
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/scripts/top_clock_trim.tcl flow/scripts/clock_units.tcl flow/scripts/hold_trim.tcl \
+  flow/scripts/cell_swaps.tcl
 
 # A unit gains at most TOP_TRIM_STAGES chain buffers, its chain takes one of
 # TOP_TRIM_MASTERS (the first the default), and the first buffer of its chain
@@ -192,8 +193,11 @@ TOP_TRIM_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_AS
 # much hold (ps), as much as the routed repair aims at.
 TOP_HOLD_TRIM_MARGIN = 5
 
+# A hold cell goes where its paths keep this much hold (ps) without it.
+TOP_HOLD_ROOM_MARGIN = 8
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_MASTERS) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN) $(TOP_HOLD_DONT_USE) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW) $(TOP_DUAL_LEAD) $(TOP_DUAL_LEAD_SLOW))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(strip $(ECO_HOLD_MARGIN_capstan_encap) $(ECO_HOLD_ARGS_capstan_encap)) $(TOP_TRIM_STAGES) $(TOP_TRIM_MASTERS) $(TOP_TRIM_SIZES) $(TOP_HOLD_TRIM_MARGIN) $(TOP_HOLD_ROOM_MARGIN) $(TOP_HOLD_DONT_USE) $(TOP_INPUT_LEAD) $(TOP_INPUT_LEAD_SLOW) $(TOP_DUAL_LEAD) $(TOP_DUAL_LEAD_SLOW))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	$(call timed,capstan_encap,eco,ECO_DB_IN=$(TOP_BUILD)/route.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
@@ -201,21 +205,46 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
 	  ECO_REPAIR=flow/scripts/top_clock_trim.tcl TOP_ROUTED_REPAIR=$(ECO_REPAIR) TOP_VIEWS=$(TOP_VIEWS) \
-	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_MASTERS='$(TOP_TRIM_MASTERS)' TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) TOP_DUAL_LEAD=$(TOP_DUAL_LEAD) TOP_DUAL_LEAD_SLOW=$(TOP_DUAL_LEAD_SLOW) HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' \
+	  TOP_TRIM_STAGES=$(TOP_TRIM_STAGES) TOP_TRIM_MASTERS='$(TOP_TRIM_MASTERS)' TOP_TRIM_SIZES='$(TOP_TRIM_SIZES)' TOP_INPUT_LEAD=$(TOP_INPUT_LEAD) TOP_INPUT_LEAD_SLOW=$(TOP_INPUT_LEAD_SLOW) TOP_DUAL_LEAD=$(TOP_DUAL_LEAD) TOP_DUAL_LEAD_SLOW=$(TOP_DUAL_LEAD_SLOW) HOLD_TRIM_MARGIN=$(TOP_HOLD_TRIM_MARGIN) HOLD_ROOM_MARGIN=$(TOP_HOLD_ROOM_MARGIN) LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_capstan_encap) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_capstan_encap)' REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  $(call layout_script,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log))
-	cp $@ $(TOP_RESULTS)/5_route.odb
 	$(call top_def,eco)
+
+# REPAIR ON SIGN-OFF'S PARASITICS
+# The last rounds of repair read the routed top as sign-off extracts it, in
+# OpenROAD (flow/scripts/signoff_parasitics.tcl), and aim at
+# TOP_SIGNOFF_ECO_SETUP_MARGIN of setup and TOP_SIGNOFF_ECO_MARGIN of hold
+# (ps) there. A round that loses is taken back.
+TOP_SIGNOFF_ECO_SCRIPTS = $(TOP_SIGNOFF_REPAIR) flow/scripts/signoff_parasitics.tcl flow/scripts/cell_swaps.tcl \
+  scripts/kit_lefs.tcl flow/scripts/layout_summary.tcl
+TOP_SIGNOFF_ECO_ROUNDS = 3
+TOP_SIGNOFF_ECO_MARGIN = 3
+TOP_SIGNOFF_ECO_SETUP_MARGIN = 6
+EXTRACT_EXE := openroad
+
+$(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp FORCE
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
+
+$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb
+	$(call timed,capstan_encap,signoff_eco,ECO_DB_IN=$(TOP_BUILD)/eco.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
+	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
+	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
+	  SIGNOFF_ECO_ROUNDS=$(TOP_SIGNOFF_ECO_ROUNDS) SIGNOFF_ECO_MARGIN=$(TOP_SIGNOFF_ECO_MARGIN) SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) EXTRACT_EXE=$(EXTRACT_EXE) \
+	  EXTRACT_LEFS='$(filter %.lef,$(TOP_VIEW_FILES))' PROJECT_HOME=$(CURDIR) REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
+	  $(call layout_script,$(TOP_SIGNOFF_REPAIR),$(TOP_BUILD)/signoff_eco.log))
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(call top_def,signoff_eco)
 
 # FINAL DATABASE, EXTRACTION AND GDS
 # The GDS takes in the partitions' own GDS, whose SRAM cells stay empty. The
 # stock final report deletes the routing obstructions before it writes its
 # DEF, so the final DEF is written from the final database, with the
 # keep-out's blockages on M1 to M7.
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.stamp FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/signoff_eco.stamp FORCE
 	$(call stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds),$(VT))
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/signoff_eco.odb
 	$(call timed,capstan_encap,final,$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call timed,capstan_encap,gds,$(top_orfs) do-gds)
 	cp $(TOP_REPORTS)/summary_final.rpt $(TOP_REPORTS)/paths_final.rpt $(TOP_REPORTS)/hold_paths_final.rpt \
