@@ -38,8 +38,12 @@ TOP_FINAL_SCRIPTS = flow/scripts/layout_summary.tcl flow/scripts/report_final.tc
 # unit's input registers also drive outputs (the egress skids' control and
 # output selects), what its clock gives the input side it takes from the
 # output side, and the unit leads by TOP_DUAL_LEAD and TOP_DUAL_LEAD_SLOW.
+# At SS the pure input units stand 1% behind the mean, because the last
+# repair stage reads the inputs' setup 2 to 4 ps better than sign-off, whose
+# session of one corner takes another reference register (top-165: -1.9 ps
+# on 18 inputs of lane 0's configuration skid; top-167: +2.7 ps).
 TOP_INPUT_LEAD = 5
-TOP_INPUT_LEAD_SLOW = 0
+TOP_INPUT_LEAD_SLOW = -1
 TOP_DUAL_LEAD = 1
 TOP_DUAL_LEAD_SLOW = 0
 
