@@ -79,7 +79,7 @@ flat_session = $(if $(FLAT_ITEMS),CHECK_ITEMS=$(FLAT_ITEMS)/$(1)_$(2).tsv) FLAT_
   FLAT_TABLE_NETLIST=build/tunnel_table/final.v FLAT_TABLE_SPEF=$(FLAT_TABLE_SPEF) \
   $(call layout_script,scripts/flat_timing.tcl,$(3)/$(1)_$(2).log)
 
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(FLAT_TABLE_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ITEMS=$(CHECK_ITEMS)/flat-timing || status=1; \
@@ -92,5 +92,5 @@ flat-session:
 	@$(call flat_session,$(FLAT_MODE),$(FLAT_CORNER),$(FLAT_OUT))
 
 # Each fault of tests/cases/flat_faults.sh must fail flat timing.
-flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
+flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $(FLAT_TABLE_SPEF) build/encap_lane/final.def build/tunnel_table/final.def
 	FLAT_FAULTS=$(FLAT_BUILD)/faults FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) tests/cases/flat_faults.sh
