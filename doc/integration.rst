@@ -12,7 +12,7 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-150 (commit 742dde3), with the partitions of lane-33 and table-31.
+run top-168 (commit b326083), with the partitions of lane-33 and table-31.
 The power figures come from the whole sign-off runs of ``make signoff`` on
 commit afe2adc (signoff-2), whose top (top-98) had another clock trunk.
 
@@ -44,21 +44,21 @@ An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops, and those that take the
 block's inputs stand ahead of the rest at FF. Arrivals from the pin, run
-top-150:
+top-168:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 305.3 to  264.0 to  246.4 to
-                                         310.4     270.0     253.2
-registers, latest (insertion)            631.3     504.4     446.9
-top's registers, mean                    546.6     440.3     384.9
-partitions' registers, mean              544.0 to  438.8 to  385.0 to
-                                         565.7     449.8     389.3
+taps, earliest to latest                 303.5 to  262.2 to  245.0 to
+                                         309.9     267.9     250.5
+registers, latest (insertion)            625.9     505.9     444.9
+top's registers, mean                    546.1     439.3     383.5
+partitions' registers, mean              542.0 to  437.0 to  383.5 to
+                                         560.3     444.9     388.8
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, which top-150 meets with 18.7 ps to
-spare at the table's registers. The means are those of flat timing, each
+The insertion limit is 650 ps at SS, which top-168 meets with 24.1 ps to
+spare at lane 0's registers. The means are those of flat timing, each
 register taken midway between its early and late arrival.
 
 What the neighbours must meet:
@@ -289,20 +289,15 @@ that face the block must be clocked at this arrival, within the window below.
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-4 (top-101):
+hand-off constraints of ``func``. Figures of handoff-6 (top-168):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      570.6 ps                        25.9 ps       -20.0 ps
-TT      434.5 ps                        47.0 ps       46.8 ps
-FF      355.4 ps                        29.7 ps       29.5 ps
+SS      546.2 ps                        54.6 ps       10.8 ps
+TT      439.3 ps                        40.1 ps       42.6 ps
+FF      382.8 ps                        23.6 ps       41.4 ps
 ======  ==============================  ============  =============
-
-At SS the early side is negative: in flat timing ``egr_data`` misses its
-300 ps output budget by up to 20.0 ps from the egress skids' select
-registers, so until that miss is closed the MAC's registers must be clocked
-20.0 to 25.9 ps after the reference arrival at SS.
 
 The window holds for the block's side of each port only. The neighbours' own
 paths keep their budgets, and their own tree's variation comes out of their
@@ -323,9 +318,11 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 766.4 ps at SS, over the 740 ps clock by 26.4 ps
-  while the top misses setup, 559.7 ps at TT and 542.6 ps at FF (handoff-5,
-  on top-150; handoff-4 on top-101 read 740.5, 548.9 and 475.0 ps).
+* The minimum period is 757.3 ps at SS, 553.1 ps at TT and 542.6 ps at FF
+  (handoff-6, on top-168). The model is written from the router's own
+  extraction, on which the top misses setup by 18.3 ps, where sign-off's
+  extraction passes it (Capstan-ENCAP plan, Clock). Handoff-4 on top-101
+  read 740.5, 548.9 and 475.0 ps.
 
 Checks
 ~~~~~~
@@ -350,9 +347,9 @@ check                           what is compared                               t
                                 at SS, TT and FF, within 5 ps                  periods
 ==============================  =============================================  =========================
 
-Handoff-5, ``make handoff`` on top-150 (commit 742dde3), passes the same
-checks: 5,767 signal pins and 602 supply straps, every port of the model
-within 5 ps of flat timing at every corner, and equal periods.
+Handoff-6, ``make handoff`` on top-168 (commit b326083), passes the same
+checks: every port of the model within 5 ps of flat timing at every corner,
+and periods within 1.2 ps.
 
 The 5 ps tolerance allows for the model's one table a port, which cannot
 follow the wire behind a pin as flat timing does. ``make handoff-faults``

@@ -364,27 +364,25 @@ the top's own registers hang on branches balanced to the partitions'
 registers.
 
 =======================================  ===========  ===========  ===========  ===========  ===========
-quantity at SS                           limit        top-80       top-101      top-136      top-150
+quantity at SS                           limit        top-101      top-136      top-150      top-168
 =======================================  ===========  ===========  ===========  ===========  ===========
-insertion, pin to register               650 ps       666.2 ps     648.7 ps     628.6 ps     631.3 ps
-pin to taps (our split)                  324 ps       339.9 ps     321.4 ps     307.7 ps     310.4 ps
-tap to register (our split)              326 ps       373.5 ps     325.3 ps     320.9 ps     320.9 ps
-root of the top to register              650 ps less  n/a          37.8 ps      388.2 ps     29.9 ps
-                                         the root's                (39.1 ps)    (423.6 ps)   (56.6 ps)
+insertion, pin to register               650 ps       648.7 ps     628.6 ps     631.3 ps     625.9 ps
+pin to taps (our split)                  324 ps       321.4 ps     307.7 ps     310.4 ps     309.9 ps
+tap to register (our split)              326 ps       325.3 ps     320.9 ps     320.9 ps     320.8 ps
+root of the top to register              650 ps less  37.8 ps      388.2 ps     29.9 ps      29.4 ps
+                                         the root's   (39.1 ps)    (423.6 ps)   (56.6 ps)    (59.9 ps)
                                          arrival
-skew, overall                            120 ps       66.3 ps      59.4 ps      54.9 ps      57.3 ps
-skew, within a partition or the top      60 ps        53.8 ps      51.7 ps      46.7 ps      46.7 ps
-spread of the five tap arrivals          15 ps        15.9 ps      12.2 ps      2.2 ps       5.1 ps
+skew, overall                            120 ps       59.4 ps      54.9 ps      57.3 ps      54.0 ps
+skew, within a partition or the top      60 ps        51.7 ps      46.7 ps      46.7 ps      46.7 ps
+spread of the five tap arrivals          15 ps        12.2 ps      2.2 ps       5.1 ps       6.5 ps
 =======================================  ===========  ===========  ===========  ===========  ===========
 
-The figures are the clock report on each run's final layout: top-80 is
-main's layout at commit 212a0dd, top-101 that of commit 18059a3, top-136
-that of commit 931cf73 and top-150 that of commit 742dde3. The clock
-report of top-80 judged taps and roots together against 310 ps (373.5 ps at
-a root of the top); top-101 and top-136 are read with the split below,
-which judges them apart. The root row names the root whose registers come
-latest from the pin, with what the total leaves it in brackets (in top-136
-the early root ``clock_root_west``, at 226.4 ps).
+The figures are the clock report on each run's final layout: top-101 is
+main's layout at commit 18059a3, top-136 that of commit 931cf73, top-150
+that of commit 742dde3 and top-168 that of commit b326083, all read with the
+split below. The root row names the root whose registers come latest from
+the pin, with what the total leaves it in brackets (in top-136 the early
+root ``clock_root_west``, at 226.4 ps).
 
 * Each partition's tree is built of LVT buffers (the table's of RVT, which
   gave it the shorter minimum period) and brought to a mean insertion of
@@ -424,7 +422,8 @@ the early root ``clock_root_west``, at 226.4 ps).
 * Risers, roots and the top's trees are LVT, like the partitions' trees, so
   that the top's registers scale between corners as the partitions' do.
 * The registers that take the top's inputs with no register between stand
-  ahead of the partitions' mean arrival at FF, by 5% of it, and on it at SS.
+  ahead of the partitions' mean arrival at FF, by 5% of it, and 1% behind it
+  at SS, where the inputs' setup binds.
   An input's minimum delay of 0 counts from the register nearest the top's
   mean, a port path has no common clock path to credit, and the early and
   late arrivals of one clock path differ by about a fifth of it (the
@@ -443,9 +442,17 @@ the early root ``clock_root_west``, at 226.4 ps).
   output selects) also drive the egress pins, and what the clock gives their
   input side it takes from their output side, so their units lead by 1%.
 * The top's repair takes LVT hold cells, which cost about 1.8 ps at SS for
-  each ps at FF against 2.0 for RVT, and aims at 10 ps of hold, because
-  sign-off reads the paths from the early units into units behind a riser 10
-  to 15 ps worse than the router's extraction.
+  each ps at FF against 2.0 for RVT. The routed repair aims at 10 ps of hold
+  on the router's extraction, and then takes out every hold cell whose paths
+  keep 8 ps without it, because most were laid in the tree step, before the
+  routed trim moved the units' clocks. A last stage repairs setup and hold
+  on the parasitics that OpenROAD extracts as sign-off does, which read the
+  top's long wires 10 to 20% heavier than the router's, aiming at 6 ps of
+  setup and 3 ps of hold there. Sign-off times each corner in a session of
+  its own and reads the inputs' setup 2 to 4 ps worse than that stage.
+* The top's scan chains follow its clock gates (Scan), and each egress
+  output bit is padded for hold once, behind the select between the skid's
+  two entries.
 * Extracted, the lanes' registers stand 268 ps and the table's 242 ps below
   their pins on average (top-41), 24 and 31 ps less than their own tree steps
   estimate. The midpoint between the shortest and the longest clock tree
@@ -477,11 +484,11 @@ the early root ``clock_root_west``, at 226.4 ps).
   passes at SS and FF, the least by 11.2 ps at FF from lane 2 to the top
   (Clock arrival and cross-partition hold). Since the table's branch leaves
   from the clock pin (top-136), a path between the table and a lane shares
-  only the clock pin; flat timing of top-150 passes hold in every group
-  between levels and misses setup by 17.8 ps from the table into lane 0.
+  only the clock pin; flat timing of top-168 passes setup and hold in every
+  group between levels, the table into lane 0 by 10.0 ps at SS.
 * Counted by the target check, which takes every hold cell, hold cells are
-  4.16% of the lane's cell area (lane-29), 6.18% of the table's (table-25)
-  and 18.93% of the top's (top-150), against under 7%. Most of the top's
+  3.68% of the lane's cell area (lane-33), 6.17% of the table's (table-31)
+  and 12.95% of the top's (top-168), against under 7%. Most of the top's
   stand on its own inputs (Timing budgets, Top ports), and its LVT hold
   cells give less delay for their area than RVT ones.
 
@@ -714,8 +721,11 @@ The lane's chains follow its clock gates, each gate's flops nearest first,
 because a shift step from one gated branch to another missed hold about one
 time in three. Such steps fell from 12,299 to 226 and the lane's hold cells
 from 8.04% to 3.73% of its cell area (close-1, Lane closure at the routed
-stage). The table's and the top's chains take their flops in strips of equal
-count, west to east.
+stage). The table's chains take their flops in strips of equal count, west
+to east. The top's follow its clock gates like the lane's: stitched in
+strips, a chain stepped between the two gated entries of each skid at
+almost every flop, and 3,200 hold cells (11.7% of their area) stood on those
+steps in top-150.
 
 Verification
 ------------
@@ -951,6 +961,20 @@ Flow
   to 2.7 times over at SS. Flat setup went from -26.4 ps on 2,039 ends in
   top-84 to -22.2 ps on 53 ends in top-98, and flat hold at FF from -9.5 to
   +0.4 ps (The top's clock units and the inputs' window).
+
+* 09f840c. The top's scan chains follow its clock gates, the egress skids'
+  entries keep their output nets free of hold cells, so that one string
+  behind the output select pads both, and the table's tap buffer is BUFx12f.
+  The top's hold cells went from 18.93% to 16.68% of its cell area in
+  top-151 (Top: hold cells, and repair on sign-off's parasitics).
+* 7c05f8e and 81f2d6a. The top's routed repair takes out every hold cell
+  whose paths keep 8 ps of hold without it and steps the others down, and a
+  last stage repairs the top on the parasitics that OpenROAD extracts as
+  sign-off does, in rounds that are taken back where they lose. Flat timing
+  reads every level with that extraction. Sign-off setup at SS went from
+  -34.3 ps on 148 ends in top-150 to -1.9 ps on 18 ends in top-165, hold
+  from -7.6 ps at FF to met at every corner, and the hold cells to 13.24%
+  (same record).
 
 Figures put right
 ~~~~~~~~~~~~~~~~~

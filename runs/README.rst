@@ -280,6 +280,17 @@ top-149     top           sign-off    -27.1   -422    -7.5     --        --   10
 top-150     top           final       -34.0   -5195   -3.2     --        0    10,607  77,053
 top-150     top           sign-off    -34.3   -593    -7.6     --        --   10,607  77,053
 top-150     top           whole run   -34.3   -593    -7.6     --        ok   10,607  77,053
+top-151     top           final       -26.3   -562    -6.7     --        --   10,389  --
+top-151     top           sign-off    -30.1   --      -5.6     --        --   10,389  --
+top-158     top           final       -25.7   -639    -3.0     --        --   10,035  --
+top-158     top           sign-off    -28.0   --      -7.4     --        --   10,035  --
+top-161     top           sign-off    -1.8    --      +3.3     --        --   10,062  --
+top-162     top           sign-off    -2.3    --      +3.1     --        --   9,991   --
+top-164     top           sign-off    -1.2    --      +6.3     --        --   10,009  --
+top-165     top           sign-off    -1.9    --      +3.1     --        --   9,995   --
+top-167     top           final       -18.3   -239    -1.3     --        0    9,961   68,695
+top-167     top           sign-off    +2.7    0       +3.2     --        --   9,961   68,695
+top-168     top           final       -18.3   -239    -1.3     --        0    9,961   68,695
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -398,6 +409,12 @@ Records
   the tree, chains chosen by their ratio of SS to FF delay, no RVT hold
   cells at the top and 10 ps of routed hold margin (top-150 is the layout
   of commit 742dde3).
+* ``top_signoff_repair.rst``: the top's hold cells by where they stand,
+  chains by clock gate, hold cells taken out where their paths can spare
+  them, and a last repair stage on the parasitics that OpenROAD extracts as
+  sign-off does (top-151 to top-168; top-152 and top-156 stopped at global
+  routing, and rows are given where a figure was read). Top-168 is the
+  build of main at commit b326083, equal to top-167 (the same final DEF).
 * ``top_trunk_extraction.rst``: the top's clock arrivals in sign-off's
   extraction against the flow's on one database, trial top-102 (a trunk of
   0.032 um wire), a flat-timing choice of LVT twins (no run row: flat
