@@ -575,9 +575,9 @@ shares no clock path with the top's port registers, so hold at FF needs 40 to
 the transfer bit straight into registers and gate the keep bits by the
 registered transfer a stage later. With the transfer ahead of the register,
 its 64 AND gates and the hold cells behind them missed setup by 208.0 ps in
-flat timing of top-62, and top-80 reads -26.4 ps. The top's inputs still
-miss setup at SS and take most of its hold cells (Hold padding on the top's
-inputs).
+flat timing of top-62, and top-80 reads -26.4 ps. The top's inputs take
+most of its hold cells (Hold padding on the top's inputs; Top: hold cells,
+and repair on sign-off's parasitics).
 
 In ``func`` the scan inputs and outputs are false paths, because the tester
 drives and reads them only while the chains shift, and every partition scan
@@ -975,6 +975,11 @@ Flow
   -34.3 ps on 148 ends in top-150 to -1.9 ps on 18 ends in top-165, hold
   from -7.6 ps at FF to met at every corner, and the hold cells to 13.24%
   (same record).
+* c57928d. The units that take only inputs stand 1% behind the partitions'
+  mean at SS, because sign-off reads the inputs' setup 2 to 4 ps worse than
+  the last repair stage. The whole run of top-168 passes (SIGNOFF PASS),
+  setup by 2.7 ps and hold by 3.2 ps, with hold cells at 12.95% (same
+  record).
 
 Figures put right
 ~~~~~~~~~~~~~~~~~

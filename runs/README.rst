@@ -291,6 +291,7 @@ top-165     top           sign-off    -1.9    --      +3.1     --        --   9,
 top-167     top           final       -18.3   -239    -1.3     --        0    9,961   68,695
 top-167     top           sign-off    +2.7    0       +3.2     --        --   9,961   68,695
 top-168     top           final       -18.3   -239    -1.3     --        0    9,961   68,695
+top-168     top           whole run   +2.7    0       +3.2     --        ok   9,961   68,695
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -430,6 +431,13 @@ Records
 * handoff-5 is ``make handoff`` on top-150 (commit 742dde3): every view
   builds and passes its checks; the model's minimum period is 766.4 ps at
   SS, as the top misses setup.
+* ci-24 is the CI dry run of commit 080c4d4 on a clean clone: exit 0 in
+  1,471 s; its routed top equals top-168 (the same final DEF) and its
+  partitions lane-33 and table-31, and the gate and every own check pass or
+  hold only listed items.
+* handoff-6 is ``make handoff`` on top-168 (commit b326083): every view
+  builds and passes its checks; the model's minimum period is 757.3 ps at
+  SS, as it is written from the router's own extraction.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

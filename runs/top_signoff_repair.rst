@@ -1,4 +1,4 @@
-Top: hold cells, and repair on sign-off's parasitics (top-151 to top-166)
+Top: hold cells, and repair on sign-off's parasitics (top-151 to top-168)
 =========================================================================
 
 Top-150 (commit 742dde3) kept every top net within M7 and reached every
@@ -43,13 +43,13 @@ Two extractions
 ---------------
 
 Sign-off extracts the top in OpenROAD with the kit's rules and cut
-resistances. laypnr's own extraction, which the flow's repair reads, priced
+resistances. The router's own extraction, which the flow's repair reads, priced
 the long wires 10 to 20% lighter (the trunk's branches 12.4 against 14.9 fF
 on top-150), and none of its options (coupling reach, context depth,
-threshold, its older engines) came closer. On top-158, laypnr's timer read
+threshold, its older engines) came closer. On top-158, the router's timer read
 sign-off's setup and hold when given sign-off's parasitics::
 
-    laypnr's extraction        setup -25.7 ps   hold -3.0 ps
+    the router's extraction    setup -25.7 ps   hold -3.0 ps
     sign-off's parasitics      setup -28.2 ps   hold -7.4 ps
     sign-off (--only slack)    setup -28.0 ps   hold -7.4 ps
 
@@ -74,7 +74,7 @@ for that; its repair did not reach the setup aim on these paths.
 Runs
 ----
 
-Flow figures are the final report (laypnr's extraction); sign-off figures
+Flow figures are the final report (the router's extraction); sign-off figures
 are its setup at SS and hold at every corner. Hold cells are ``make
 targets``.
 
@@ -128,4 +128,60 @@ Top-165's sign-off misses (setup at SS, 18 ends)::
     fail setup/func/SS: -0.00191 ns, ing_data[298] to
     g_ingress[0].g_config.u_skid.out_data[298]; 18 of 32362 endpoints miss
 
-Top-166 is the build of main at the commit of these changes.
+Those are inputs, which the stage read 2.2 ps better than sign-off. Top-166
+(not kept) was main's build of top-165. Top-167 sets the units that take
+only inputs 1% (about 5.6 ps) behind the partitions' mean at SS, still 5%
+ahead at FF, and passes::
+
+    PASS  slack        36 of 36 items passed
+    figures: setup_slack_ns=0.002741 hold_slack_ns=0.00321
+
+Its hold cells are 12.95% of the top's cell area.
+
+Top-168 and the whole run
+-------------------------
+
+Top-168 is ``make top-final THREADS=8`` on main at commit c57928d; its
+final DEF equals top-167's. The CI dry run ci-24 (commit 080c4d4, a clean
+clone with an empty home) ended with exit 0 in 1,471 s, and its routed
+partitions and top equal lane-33, table-31 and top-168.
+
+The project's own checks on top-168:
+
+============================  =====================================================
+check                         result
+============================  =====================================================
+verify                        pass (four-state run, equivalence of every level,
+                              scan shift of all 438 chains)
+floorplan-check               pass (36 items)
+clock-report                  pass: tap spread 6.5 ps, insertion 625.9 ps, skew
+                              54.0 ps, 38.1 ps among the top's registers
+handoff (handoff-6)           pass: every port of the model within 5 ps of flat
+                              timing, minimum period 757.3 ps at SS (model), 758.5
+                              ps (flat)
+targets                       top hold cells 12.95% (listed); every other target
+                              passes
+flat-timing                   every group between levels passes (the table into
+                              lane 0 +10.0 ps); the top's own ends miss: setup
+                              -6.8 ps at SS on 34 egress outputs, hold -9.8 ps at
+                              FF on 899, and -4.7 ps at SS on 3 inputs (listed)
+============================  =====================================================
+
+Flat timing counts the port budgets from the register nearest the mean of
+every register, the lanes' included, whose clock path has its own early and
+late spread, and it reads the egress outputs' window about 10 ps narrower at
+each corner than sign-off's top run does. The same outputs miss setup at SS
+and hold at FF there, so padding alone cannot mend them.
+
+``signoff run signoff/capstan_encap.toml --record -j 8`` on top-168
+(commit b326083), with lane-33 and table-31, took 7,523 s, partly beside
+the CI dry run, and reached every check::
+
+    SIGNOFF PASS capstan_encap: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    figures: ... cell_area_um2=9961.4 ... setup_slack_ns=0.002741
+    hold_slack_ns=0.00321 timed_endpoints=70232
+
+``clocks`` puts the port registers within 36.5 ps of the mean at FF (37
+allowed), ``ir`` reads 1.19% on VDD and VSS, and ``drc``, ``lvs``,
+``routing``, ``gatesim`` (24 of 24), ``mutants`` and ``levels`` pass.
