@@ -219,23 +219,42 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 # OpenROAD (flow/scripts/signoff_parasitics.tcl), and aim at
 # TOP_SIGNOFF_ECO_SETUP_MARGIN of setup and TOP_SIGNOFF_ECO_MARGIN of hold
 # (ps) there. A round that loses is taken back.
+#
+# Its port budgets count from registers of the top that bound, at each corner,
+# the reference registers of flat timing and of sign-off's sessions of the top
+# (flow/scripts/port_bounds.tcl), so it reads the partitions' routed netlists
+# and parasitics. With that reading the margins need cover only the final
+# stage's and sign-off's own extraction: 2 ps of hold and 1 ps of setup. At 1
+# ps of hold the stage ended at -0.1 ps (top-178), at 2 ps at +0.9 ps
+# (top-179).
+# Each round first takes out hold cells whose paths keep
+# TOP_SIGNOFF_ECO_ROOM_MARGIN without them.
 TOP_SIGNOFF_ECO_SCRIPTS = $(TOP_SIGNOFF_REPAIR) flow/scripts/signoff_parasitics.tcl flow/scripts/cell_swaps.tcl \
-  scripts/kit_lefs.tcl flow/scripts/layout_summary.tcl
-TOP_SIGNOFF_ECO_ROUNDS = 3
-TOP_SIGNOFF_ECO_MARGIN = 3
-TOP_SIGNOFF_ECO_SETUP_MARGIN = 6
+  scripts/kit_lefs.tcl flow/scripts/layout_summary.tcl flow/scripts/port_bounds.tcl flow/scripts/port_reference.tcl
+TOP_SIGNOFF_ECO_PARTITIONS = build/encap_lane/final.v build/tunnel_table/final.v \
+  build/encap_lane/final_signoff.spef build/tunnel_table/final_signoff.spef
+TOP_SIGNOFF_ECO_ROUNDS = 5
+TOP_SIGNOFF_ECO_MARGIN = 2
+TOP_SIGNOFF_ECO_SETUP_MARGIN = 1
+TOP_SIGNOFF_ECO_ROOM_MARGIN = 4
 EXTRACT_EXE := openroad
 
 $(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_PARTITIONS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
 
-$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb $(TOP_SIGNOFF_ECO_PARTITIONS)
 	$(call timed,capstan_encap,signoff_eco,ECO_DB_IN=$(TOP_BUILD)/eco.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
 	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
-	  SIGNOFF_ECO_ROUNDS=$(TOP_SIGNOFF_ECO_ROUNDS) SIGNOFF_ECO_MARGIN=$(TOP_SIGNOFF_ECO_MARGIN) SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) EXTRACT_EXE=$(EXTRACT_EXE) \
+	  SIGNOFF_ECO_ROUNDS=$(TOP_SIGNOFF_ECO_ROUNDS) SIGNOFF_ECO_MARGIN=$(TOP_SIGNOFF_ECO_MARGIN) SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) SIGNOFF_ECO_ROOM_MARGIN=$(TOP_SIGNOFF_ECO_ROOM_MARGIN) SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) EXTRACT_EXE=$(EXTRACT_EXE) \
 	  EXTRACT_LEFS='$(filter %.lef,$(TOP_VIEW_FILES))' PROJECT_HOME=$(CURDIR) REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
+	  PORT_LIBS_SS='$(call cell_libs,SS)' PORT_LIBS_FF='$(call cell_libs,FF)' \
+	  PORT_VIEWS_SS='$(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
+	  PORT_VIEWS_FF='$(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
+	  PORT_LANE_NETLIST=build/encap_lane/final.v PORT_TABLE_NETLIST=build/tunnel_table/final.v \
+	  PORT_LANE_SPEF=build/encap_lane/final_signoff.spef PORT_TABLE_SPEF=build/tunnel_table/final_signoff.spef \
+	  REFERENCE_EXE_FLAT=$(OPENROAD_EXE) REFERENCE_EXE_TOP=sta REFERENCE_THREADS=2 \
 	  $(call layout_script,$(TOP_SIGNOFF_REPAIR),$(TOP_BUILD)/signoff_eco.log))
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	$(call top_def,signoff_eco)
