@@ -12,7 +12,7 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-168 (commit b326083), with the partitions of lane-33 and table-31.
+run top-179 (commit d497306), with the partitions of lane-33 and table-31.
 The power figures come from the whole sign-off runs of ``make signoff`` on
 commit afe2adc (signoff-2), whose top (top-98) had another clock trunk.
 
@@ -44,20 +44,20 @@ An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops, and those that take the
 block's inputs stand ahead of the rest at FF. Arrivals from the pin, run
-top-168:
+top-179:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
 =======================================  ========  ========  ========
-taps, earliest to latest                 303.5 to  262.2 to  245.0 to
-                                         309.9     267.9     250.5
-registers, latest (insertion)            625.9     505.9     444.9
-top's registers, mean                    546.1     439.3     383.5
-partitions' registers, mean              542.0 to  437.0 to  383.5 to
-                                         560.3     444.9     388.8
+taps, earliest to latest                 303.6 to  262.3 to  245.0 to
+                                         310.1     268.1     250.6
+registers, latest (insertion)            626.1     506.1     445.0
+top's registers, mean                    546.3     439.3     383.5
+partitions' registers, mean              542.1 to  437.0 to  383.5 to
+                                         560.3     444.9     388.9
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, which top-168 meets with 24.1 ps to
+The insertion limit is 650 ps at SS, which top-179 meets with 23.9 ps to
 spare at lane 0's registers. The means are those of flat timing, each
 register taken midway between its early and late arrival.
 
@@ -289,14 +289,14 @@ that face the block must be clocked at this arrival, within the window below.
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-6 (top-168):
+hand-off constraints of ``func``. Figures of handoff-7 (top-179):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      546.2 ps                        54.6 ps       10.8 ps
-TT      439.3 ps                        40.1 ps       42.6 ps
-FF      382.8 ps                        23.6 ps       41.4 ps
+SS      546.4 ps                        59.8 ps       35.0 ps
+TT      439.4 ps                        40.1 ps       43.9 ps
+FF      382.8 ps                        26.3 ps       36.6 ps
 ======  ==============================  ============  =============
 
 The window holds for the block's side of each port only. The neighbours' own
@@ -318,11 +318,12 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 757.3 ps at SS, 553.1 ps at TT and 542.6 ps at FF
-  (handoff-6, on top-168). The model is written from the router's own
-  extraction, on which the top misses setup by 18.3 ps, where sign-off's
-  extraction passes it (Capstan-ENCAP plan, Clock). Handoff-4 on top-101
-  read 740.5, 548.9 and 475.0 ps.
+* The minimum period is 758.2 ps at SS, 555.4 ps at TT and 542.6 ps at FF
+  (handoff-7, on top-179; handoff-6 on top-168 read 757.3, 553.1 and
+  542.6 ps). The model is written from the router's own extraction, on which
+  the top misses setup by 19.3 ps, where sign-off's extraction passes it
+  (Capstan-ENCAP plan, Clock). Handoff-4 on top-101 read 740.5, 548.9 and
+  475.0 ps.
 
 Checks
 ~~~~~~
@@ -347,9 +348,9 @@ check                           what is compared                               t
                                 at SS, TT and FF, within 5 ps                  periods
 ==============================  =============================================  =========================
 
-Handoff-6, ``make handoff`` on top-168 (commit b326083), passes the same
-checks: every port of the model within 5 ps of flat timing at every corner,
-and periods within 1.2 ps.
+Handoff-6, ``make handoff`` on top-168 (commit b326083), and handoff-7 on
+top-179 (commit d497306) pass the same checks: every port of the model
+within 5 ps of flat timing at every corner, and periods within 1.2 ps.
 
 The 5 ps tolerance allows for the model's one table a port, which cannot
 follow the wire behind a pin as flat timing does. ``make handoff-faults``

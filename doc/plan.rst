@@ -364,22 +364,22 @@ the top's own registers hang on branches balanced to the partitions'
 registers.
 
 =======================================  ===========  ===========  ===========  ===========  ===========
-quantity at SS                           limit        top-101      top-136      top-150      top-168
+quantity at SS                           limit        top-136      top-150      top-168      top-179
 =======================================  ===========  ===========  ===========  ===========  ===========
-insertion, pin to register               650 ps       648.7 ps     628.6 ps     631.3 ps     625.9 ps
-pin to taps (our split)                  324 ps       321.4 ps     307.7 ps     310.4 ps     309.9 ps
-tap to register (our split)              326 ps       325.3 ps     320.9 ps     320.9 ps     320.8 ps
-root of the top to register              650 ps less  37.8 ps      388.2 ps     29.9 ps      29.4 ps
-                                         the root's   (39.1 ps)    (423.6 ps)   (56.6 ps)    (59.9 ps)
+insertion, pin to register               650 ps       628.6 ps     631.3 ps     625.9 ps     626.1 ps
+pin to taps (our split)                  324 ps       307.7 ps     310.4 ps     309.9 ps     310.1 ps
+tap to register (our split)              326 ps       320.9 ps     320.9 ps     320.8 ps     320.8 ps
+root of the top to register              650 ps less  388.2 ps     29.9 ps      29.4 ps      29.4 ps
+                                         the root's   (423.6 ps)   (56.6 ps)    (59.9 ps)    (59.8 ps)
                                          arrival
-skew, overall                            120 ps       59.4 ps      54.9 ps      57.3 ps      54.0 ps
-skew, within a partition or the top      60 ps        51.7 ps      46.7 ps      46.7 ps      46.7 ps
-spread of the five tap arrivals          15 ps        12.2 ps      2.2 ps       5.1 ps       6.5 ps
+skew, overall                            120 ps       54.9 ps      57.3 ps      54.0 ps      54.1 ps
+skew, within a partition or the top      60 ps        46.7 ps      46.7 ps      46.7 ps      46.7 ps
+spread of the five tap arrivals          15 ps        2.2 ps       5.1 ps       6.5 ps       6.5 ps
 =======================================  ===========  ===========  ===========  ===========  ===========
 
-The figures are the clock report on each run's final layout: top-101 is
-main's layout at commit 18059a3, top-136 that of commit 931cf73, top-150
-that of commit 742dde3 and top-168 that of commit b326083, all read with the
+The figures are the clock report on each run's final layout: top-136 is
+main's layout at commit 931cf73, top-150 that of commit 742dde3, top-168
+that of commit b326083 and top-179 that of commit d497306, all read with the
 split below. The root row names the root whose registers come latest from
 the pin, with what the total leaves it in brackets (in top-136 the early
 root ``clock_root_west``, at 226.4 ps).
@@ -484,11 +484,11 @@ root ``clock_root_west``, at 226.4 ps).
   passes at SS and FF, the least by 11.2 ps at FF from lane 2 to the top
   (Clock arrival and cross-partition hold). Since the table's branch leaves
   from the clock pin (top-136), a path between the table and a lane shares
-  only the clock pin; flat timing of top-168 passes setup and hold in every
-  group between levels, the table into lane 0 by 10.0 ps at SS.
+  only the clock pin; flat timing of top-179 passes setup and hold in every
+  group between levels, the table into the lanes by 3.3 ps at SS.
 * Counted by the target check, which takes every hold cell, hold cells are
   3.68% of the lane's cell area (lane-33), 6.17% of the table's (table-31)
-  and 12.95% of the top's (top-168), against under 7%. Most of the top's
+  and 12.59% of the top's (top-179), against under 7%. Most of the top's
   stand on its own inputs (Timing budgets, Top ports), and its LVT hold
   cells give less delay for their area than RVT ones.
 
@@ -578,6 +578,17 @@ its 64 AND gates and the hold cells behind them missed setup by 208.0 ps in
 flat timing of top-62, and top-80 reads -26.4 ps. The top's inputs take
 most of its hold cells (Hold padding on the top's inputs; Top: hold cells,
 and repair on sign-off's parasitics).
+
+The register nearest the mean is another one in every session. Flat timing
+takes a lane register at FF, sign-off's sessions of one corner take
+registers of the top, and the last repair stage, which times both corners at
+once, took one whose early and late arrivals lie closer together, so on
+top-168 it read the egress outputs' window and the inputs' hold at SS 13.2
+ps kinder than flat timing did. That stage now reads the ports against
+registers of the top that arrive no later (input minimum and output maximum
+delays) or no earlier (input maximum and output minimum delays) than the
+references of flat timing and of sign-off at each corner, found again at
+every reading (Top: port references in the last repair stage).
 
 In ``func`` the scan inputs and outputs are false paths, because the tester
 drives and reads them only while the chains shift, and every partition scan
@@ -980,6 +991,14 @@ Flow
   the last repair stage. The whole run of top-168 passes (SIGNOFF PASS),
   setup by 2.7 ps and hold by 3.2 ps, with hold cells at 12.95% (same
   record).
+* f124942 and d497306. The last repair stage reads the ports against
+  registers of the top that bound the reference registers of flat timing
+  and of sign-off's sessions at each corner, its margins fall to 2 ps of
+  hold and 1 ps of setup, and each round first takes out hold cells with 4
+  ps of room. Flat hold went from -9.8 ps at FF on 899 egress outputs and
+  -4.7 ps at SS on 3 inputs to +0.9 and +1.8 ps, flat setup at SS on the
+  top's ends from -6.8 to -0.1 ps, and the hold cells to 12.59% (Top: port
+  references in the last repair stage).
 
 Figures put right
 ~~~~~~~~~~~~~~~~~

@@ -292,6 +292,12 @@ top-167     top           final       -18.3   -239    -1.3     --        0    9,
 top-167     top           sign-off    +2.7    0       +3.2     --        --   9,961   68,695
 top-168     top           final       -18.3   -239    -1.3     --        0    9,961   68,695
 top-168     top           whole run   +2.7    0       +3.2     --        ok   9,961   68,695
+top-169     top           final       -21.6   -652    -1.2     --        --   --      --
+top-170     top           final       -19.8   -264    -1.3     --        --   --      --
+top-170     top           sign-off    -2.2    --      +0.5     --        --   --      --
+top-179     top           final       -19.3   -283    -4.8     --        0    9,918   68,543
+top-179     top           sign-off    +0.9    0       +1.3     --        --   9,918   68,543
+top-179     top           whole run   +0.9    0       +1.3     --        ok   9,918   68,543
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -438,6 +444,16 @@ Records
 * handoff-6 is ``make handoff`` on top-168 (commit b326083): every view
   builds and passes its checks; the model's minimum period is 757.3 ps at
   SS, as it is written from the router's own extraction.
+* ``top_port_references.rst``: the last repair stage reads the ports
+  against registers that bound flat timing's and sign-off's references
+  (top-169 to top-181, from top-168's routing; top-174 was stopped in its
+  final stage and top-175 to top-177 and top-180 during their repair, where
+  the record gives their last reading). Top-179 is the build of main at
+  commit d497306, equal to the worktree build of the same scripts (the same
+  final DEF).
+* handoff-7 is ``make handoff`` on top-179, in a worktree holding the files
+  of commit d497306 and the same final DEF: every view builds and passes its
+  checks; the model's minimum period is 758.2 ps at SS.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
