@@ -454,6 +454,9 @@ Records
 * handoff-7 is ``make handoff`` on top-179, in a worktree holding the files
   of commit d497306 and the same final DEF: every view builds and passes its
   checks; the model's minimum period is 758.2 ps at SS.
+* ci-25 is the CI dry run of commit 356af39 on a clean clone with an empty
+  home: exit 0 in 1,772 s; its routed top equals top-179 (the same final
+  DEF), and the gate and every own check pass or hold only listed items.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
