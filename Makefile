@@ -186,6 +186,12 @@ build/$(1)/final.def: build/$(1)/final.stamp build/$(1)/eco.odb
 	$$(call scan_report,$(1),build/$(1)/final.odb)
 	$$(call ir_estimate,$(1),final)
 
+# Files that the final stage and the views write beside their targets, so
+# that a rule which reads one of them names its maker.
+build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.gds: build/$(1)/final.def ;
+build/$(1)/views/$(1).v build/$(1)/views/$(1).spef build/$(1)/views/$(1).gds \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib): build/$(1)/views/$(1).lef ;
+
 # VIEWS FOR THE TOP
 build/$(1)/views/$(1).lef: build/$(1)/final.def $(VIEW_SCRIPTS) constraints/$(1).sdc
 	@mkdir -p build/$(1)/views
@@ -217,10 +223,12 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from this checkout to GDS, then the sign-off command on each level
-# whole, one at a time, and the project's own checks. Every step runs, and the
-# target fails if any of them failed.
+# whole, one at a time, and the project's own checks, each compared with the
+# rows of signoff/pending as CI compares them (ci-own). Every step runs. The
+# target fails if a level's verdict is FAIL or ERROR, or if an own check fails
+# on an item that no row lists; what the rows list leaves the sign-off OPEN.
+# A failed build stops the target before any sign-off.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS := verify floorplan-check targets flat-timing clock-report
 
 .PHONY: signoff
 signoff:
@@ -229,7 +237,5 @@ signoff:
 	for level in encap_lane tunnel_table capstan_encap; do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory -k ci-own || status=1; \
 	exit $$status

@@ -86,7 +86,7 @@ TOP_VIEW_SOURCE ?= final
 
 ifeq ($(TOP_VIEW_SOURCE),final)
 define top_view
-$(TOP_VIEWS)/$(1).stamp: build/$(1)/views/$(1).lef FORCE
+$(TOP_VIEWS)/$(1).stamp: build/$(1)/views/$(1).lef $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) FORCE
 	$$(call stamp,$$@,build/$(1)/views/$(1).lef $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib),final)
 
 $(TOP_VIEWS)/$(1).lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/$(1)_$(corner).lib) &: $(TOP_VIEWS)/$(1).stamp
@@ -239,7 +239,7 @@ TOP_SIGNOFF_ECO_SETUP_MARGIN = 1
 TOP_SIGNOFF_ECO_ROOM_MARGIN = 4
 EXTRACT_EXE := openroad
 
-$(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp FORCE
+$(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp $(TOP_SIGNOFF_ECO_PARTITIONS) FORCE
 	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_PARTITIONS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
 
 $(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb $(TOP_SIGNOFF_ECO_PARTITIONS)
@@ -264,7 +264,7 @@ $(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.od
 # stock final report deletes the routing obstructions before it writes its
 # DEF, so the final DEF is written from the final database, with the
 # keep-out's blockages on M1 to M7.
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/signoff_eco.stamp FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/signoff_eco.stamp $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds) FORCE
 	$(call stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds),$(VT))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/signoff_eco.odb
@@ -279,6 +279,8 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/signoff_eco.odb
 	$(call top_def,final)
 	$(call scan_report,capstan_encap,$(TOP_BUILD)/final.odb)
 	$(call top_ir_estimate,final)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def ;
 
 # SUPPLY DROP ESTIMATE
 # top_ir_estimate STAGE estimates the static drop of the top's own cells, fed
