@@ -14,7 +14,7 @@ Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
 run top-179 (commit d497306), with the partitions of lane-33 and table-31.
 The power figures come from the whole sign-off runs of ``make signoff`` on
-commit afe2adc (signoff-2), whose top (top-98) had another clock trunk.
+commit 002a88e (signoff-4), whose layouts are those of top-179.
 
 Streams
 -------
@@ -208,23 +208,23 @@ outside the block's share.
 The static drop limit is 3% per rail, shared between the levels because their
 drops add: 1.0% inside each partition and 2.0% in the top. Power and current
 per rail at TT, 0.7 V, with the workload's activity, come from the whole
-sign-off runs of signoff-2 (lane-31, table-28 and top-99). The top's run
-counts the whole block, so its own cells are its figure less the
-partitions'.
+sign-off runs of signoff-4 (lane-34, table-32 and top-182, commit 002a88e).
+The top's run counts the whole block, so its own cells are its figure less
+the partitions'.
 
 ==================  ==========  ================  ===============  ===========
 level               power (mW)  current (mA)      drop VDD / VSS   share
 ==================  ==========  ================  ===============  ===========
-lane (each of 4)    95.8        136.9             0.49% / 0.50%    1.0%
-table               159.5       227.9             0.60% / 0.62%    1.0%
-top's own cells     49.5        70.7              1.21% / 1.22%    2.0%
-block               592.2       846.0             1.84% at most    3.0%
+lane (each of 4)    95.8        136.9             0.36% / 0.39%    1.0%
+table               165.4       236.3             0.62% / 0.63%    1.0%
+top's own cells     51.2        73.1              1.19% / 1.18%    2.0%
+block               599.8       856.9             1.82% at most    3.0%
 ==================  ==========  ================  ===============  ===========
 
 * The top's drop is taken with each partition's power drawn at its
   instances, so it covers the path from the M9 pins to every partition's
   supply pins. A rail's drop to a cell is the top's drop plus that
-  partition's own, at most 1.72% to a lane cell and 1.84% to a table cell
+  partition's own, at most 1.58% to a lane cell and 1.82% to a table cell
   when the worst points of both levels are added.
 * The SRAMs made 59.1 mW of a lane and 156.8 mW of the table in the runs of
   lane-13 and table-14, against the specification's estimate of 6 mW each.

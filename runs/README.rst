@@ -298,6 +298,10 @@ top-170     top           sign-off    -2.2    --      +0.5     --        --   --
 top-179     top           final       -19.3   -283    -4.8     --        0    9,918   68,543
 top-179     top           sign-off    +0.9    0       +1.3     --        --   9,918   68,543
 top-179     top           whole run   +0.9    0       +1.3     --        ok   9,918   68,543
+lane-34     encap_lane    whole run   +3.5    0       +7.2     --        ok   12,369  69,876
+table-32    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-182     top           final       -19.3   -283    -4.8     --        0    9,918   68,543
+top-182     top           whole run   +0.9    0       +1.3     --        ok   9,918   68,543
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -457,6 +461,11 @@ Records
 * ci-25 is the CI dry run of commit 356af39 on a clean clone with an empty
   home: exit 0 in 1,772 s; its routed top equals top-179 (the same final
   DEF), and the gate and every own check pass or hold only listed items.
+* ``make_signoff.rst`` holds signoff-4, ``make signoff`` on a fresh clone
+  of commit 002a88e (lane-34, table-32 and top-182, equal to lane-33,
+  table-31 and top-179): exit 0 in 6,903 s, SIGNOFF PASS at every level,
+  and every own check passes but flat-timing and targets-top, which fail on
+  their listed items.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).

@@ -1,10 +1,69 @@
 Sign-off from a clean checkout
 ==============================
 
-Each run is ``make signoff SIGNOFF_JOBS=8`` on a fresh clone with an empty
-build folder and an empty home directory. It builds every level from
-synthesis to GDS, runs the sign-off command whole on each level in turn, then
-the project's own checks.
+Each run is ``make signoff`` on a fresh clone with an empty build folder and
+an empty home directory. It builds every level from synthesis to GDS, runs
+the sign-off command whole on each level in turn, then the project's own
+checks, each compared with ``signoff/pending`` as CI compares them.
+
+Signoff-4
+---------
+
+Run signoff-4 is ``make signoff THREADS=12 SIGNOFF_JOBS=12`` on commit
+002a88e. It took 6,903 s (1 h 55 min) and exited with 0. Its layouts lane-34,
+table-32 and top-182 equal lane-33, table-31 and top-179 figure for figure
+(the flow's final reports, the cell counts and every sign-off figure), and
+``runs/signoff.csv`` holds its figures::
+
+    SIGNOFF PASS encap_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tunnel_table: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS capstan_encap: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  levels       2 of 2 items passed, 0 s
+
+=======================  ========
+step                     time (s)
+=======================  ========
+build, every level       1,152
+encap_lane sign-off      1,764
+tunnel_table sign-off    197
+capstan_encap sign-off   3,511
+own checks               279
+=======================  ========
+
+===================  ============  ============  ==============
+figure               encap_lane    tunnel_table  capstan_encap
+===================  ============  ============  ==============
+setup at SS          +3.5 ps       +4.6 ps       +0.9 ps
+hold, worst corner   +7.2 ps (FF)  +8.1 ps (FF)  +1.3 ps (TT)
+drop, worse rail     0.39%         0.63%         1.19%
+power (TT, bench)    95.8 mW       165.4 mW      599.8 mW
+cell area            12,369 um2    1,415 um2     9,918 um2
+===================  ============  ============  ==============
+
+The top's mutants passed with the two survivors of ``mutants_coverage.rst``
+(the replica reset and the merge shifter's flush term). Its drc ran on 486
+of the die's 2,430 windows, as the command samples them.
+
+Two own checks fail, each on its listed item and figure, so the design is
+not signed off:
+
+===========================  ============  =====================================
+own check                    result        figures
+===========================  ============  =====================================
+floorplan-check              pass          40 items
+four-state                   pass
+equiv-lane, -table, -top     pass
+scan-shift-lane, -table,     pass          93, 6 and 438 chains
+-top
+targets-lane, -table         pass          hold cells 3.68% and 6.17%
+targets-top                  fail, listed  hold cells 12.59% against 7%
+flat-timing                  fail, listed  setup at SS -0.1 ps on 3 top ends;
+                                           hold +1.8 ps at SS, +0.9 ps at FF
+clock-report                 pass          tap spread 6.5 ps, insertion 626.1
+                                           ps, skew 54.1 ps
+handoff                      pass          36 items; the model's minimum
+                                           period 758.2 ps at SS
+===========================  ============  =====================================
 
 Signoff-3
 ---------

@@ -2,18 +2,18 @@ name,figure,value
 capstan_encap,bench_lane_mpps,337.84
 capstan_encap,bench_traffic_end_ns,3695.6
 capstan_encap,bench_traffic_start_ns,735.6
-capstan_encap,cell_area_um2,9961.42
+capstan_encap,cell_area_um2,9918.41
 capstan_encap,core_area_um2,240383
 capstan_encap,die_area_um2,242514
 capstan_encap,excepted_endpoints,876
 capstan_encap,exceptions,4
-capstan_encap,hold_slack_ns,0.00321
+capstan_encap,hold_slack_ns,0.001253
 capstan_encap,period_ns,0.74
-capstan_encap,power_mw,599.77
-capstan_encap,setup_slack_ns,0.002741
+capstan_encap,power_mw,599.836
+capstan_encap,setup_slack_ns,0.000929
 capstan_encap,synth_cells,36214
 capstan_encap,timed_endpoints,70232
-capstan_encap,wire_length_um,944600
+capstan_encap,wire_length_um,945080
 encap_lane,bench_lane_mpps,337.84
 encap_lane,bench_traffic_end_ns,3695.6
 encap_lane,bench_traffic_start_ns,735.6
