@@ -233,16 +233,21 @@ TOP_SIGNOFF_ECO_SCRIPTS = $(TOP_SIGNOFF_REPAIR) flow/scripts/signoff_parasitics.
   scripts/kit_lefs.tcl flow/scripts/layout_summary.tcl flow/scripts/port_bounds.tcl flow/scripts/port_reference.tcl
 TOP_SIGNOFF_ECO_PARTITIONS = build/encap_lane/final.v build/tunnel_table/final.v \
   build/encap_lane/final_signoff.spef build/tunnel_table/final_signoff.spef
+# A SPEF carries the time that it was written, so the stamp takes the
+# partitions' layouts that it is extracted from, and the stage goes by the
+# stamp alone.
+TOP_SIGNOFF_ECO_LAYOUTS = build/encap_lane/final.v build/tunnel_table/final.v \
+  build/encap_lane/final.def build/tunnel_table/final.def
 TOP_SIGNOFF_ECO_ROUNDS = 5
 TOP_SIGNOFF_ECO_MARGIN = 2
 TOP_SIGNOFF_ECO_SETUP_MARGIN = 1
 TOP_SIGNOFF_ECO_ROOM_MARGIN = 4
 EXTRACT_EXE := openroad
 
-$(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp $(TOP_SIGNOFF_ECO_PARTITIONS) FORCE
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_PARTITIONS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
+$(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp FORCE | $(TOP_SIGNOFF_ECO_PARTITIONS)
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_LAYOUTS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
 
-$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb $(TOP_SIGNOFF_ECO_PARTITIONS)
+$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb | $(TOP_SIGNOFF_ECO_PARTITIONS)
 	$(call timed,capstan_encap,signoff_eco,ECO_DB_IN=$(TOP_BUILD)/eco.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
 	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
