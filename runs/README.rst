@@ -466,6 +466,9 @@ Records
   table-31 and top-179): exit 0 in 6,903 s, SIGNOFF PASS at every level,
   and every own check passes but flat-timing and targets-top, which fail on
   their listed items.
+* ci-26 is the CI dry run of commit 147e78f on a clean clone with an empty
+  home: exit 0 in 1,481 s; its routed top has the same final DEF as
+  top-182, and the gate and every own check pass or hold only listed items.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
