@@ -469,6 +469,9 @@ Records
 * ci-26 is the CI dry run of commit 147e78f on a clean clone with an empty
   home: exit 0 in 1,481 s; its routed top has the same final DEF as
   top-182, and the gate and every own check pass or hold only listed items.
+* ci-27 is the CI dry run of commit 7b544dd (the last repair stage's stamp
+  on the partitions' layouts) on a clean clone with an empty home: exit 0
+  in 1,602 s, the same final DEF as ci-26.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
