@@ -3,7 +3,8 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT := RVT LVT SLVT
-# The flow adds no SLVT cell, so SLVT stays at the share that synthesis gives.
+# Repair adds no SLVT cell, so SLVT stays near the share that synthesis gives;
+# only the top's last round of threshold voltages takes SLVT twins.
 # The weak xp cells are barred by name, all but the hold buffers (HB), which
 # give hold repair the most delay for their area.
 XP_CELLS := $(sort $(shell sed -n 's/^MACRO \([A-Za-z0-9]*\)xp[0-9]*_ASAP7_75t_R$$/\1/p' \

@@ -229,6 +229,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb
 # (top-179).
 # Each round first takes out hold cells whose paths keep
 # TOP_SIGNOFF_ECO_ROOM_MARGIN without them.
+#
+# A last round changes threshold voltages only, so that both extractions
+# stay as they are: paths between registers are lifted to
+# TOP_SIGNOFF_ECO_REGISTER_MARGIN of setup, which covers the router's
+# extraction that the hand-off model is written from (the margin of 6 ps
+# that every path had up to top-168), and hold cells between registers that
+# the router's extraction reads below the hold margin take their RVT twins.
 TOP_SIGNOFF_ECO_SCRIPTS = $(TOP_SIGNOFF_REPAIR) flow/scripts/signoff_parasitics.tcl flow/scripts/cell_swaps.tcl \
   scripts/kit_lefs.tcl flow/scripts/layout_summary.tcl flow/scripts/port_bounds.tcl flow/scripts/port_reference.tcl
 TOP_SIGNOFF_ECO_PARTITIONS = build/encap_lane/final.v build/tunnel_table/final.v \
@@ -241,18 +248,19 @@ TOP_SIGNOFF_ECO_LAYOUTS = build/encap_lane/final.v build/tunnel_table/final.v \
 TOP_SIGNOFF_ECO_ROUNDS = 5
 TOP_SIGNOFF_ECO_MARGIN = 2
 TOP_SIGNOFF_ECO_SETUP_MARGIN = 1
+TOP_SIGNOFF_ECO_REGISTER_MARGIN = 6
 TOP_SIGNOFF_ECO_ROOM_MARGIN = 4
 EXTRACT_EXE := openroad
 
 $(TOP_BUILD)/signoff_eco.stamp: $(TOP_BUILD)/eco.stamp FORCE | $(TOP_SIGNOFF_ECO_PARTITIONS)
-	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_LAYOUTS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
+	$(call stamp,$@,$< constraints/capstan_encap.sdc $(TOP_SIGNOFF_ECO_SCRIPTS) $(TOP_SIGNOFF_ECO_LAYOUTS),$(VT) $(FLOW_DONT_USE) $(TOP_HOLD_DONT_USE) $(TOP_SIGNOFF_ECO_ROUNDS) $(TOP_SIGNOFF_ECO_MARGIN) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_REGISTER_MARGIN) $(TOP_SIGNOFF_ECO_ROOM_MARGIN) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD))
 
 $(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.stamp $(TOP_BUILD)/eco.odb | $(TOP_SIGNOFF_ECO_PARTITIONS)
 	$(call timed,capstan_encap,signoff_eco,ECO_DB_IN=$(TOP_BUILD)/eco.odb ECO_DB_OUT=$@ LEVEL_SDC=constraints/capstan_encap.sdc \
 	  ECO_SLOW_LIBS='$(call cell_libs,SS) $(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \
 	  ECO_FAST_LIBS='$(call cell_libs,FF) $(TOP_VIEWS)/encap_lane_fast.lib $(TOP_VIEWS)/tunnel_table_fast.lib' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' LEVEL_HOLD_DONT_USE='$(TOP_HOLD_DONT_USE)' FILL_CELLS='$(FILL_MASTERS)' \
-	  SIGNOFF_ECO_ROUNDS=$(TOP_SIGNOFF_ECO_ROUNDS) SIGNOFF_ECO_MARGIN=$(TOP_SIGNOFF_ECO_MARGIN) SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) SIGNOFF_ECO_ROOM_MARGIN=$(TOP_SIGNOFF_ECO_ROOM_MARGIN) SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) EXTRACT_EXE=$(EXTRACT_EXE) \
+	  SIGNOFF_ECO_ROUNDS=$(TOP_SIGNOFF_ECO_ROUNDS) SIGNOFF_ECO_MARGIN=$(TOP_SIGNOFF_ECO_MARGIN) SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) SIGNOFF_ECO_REGISTER_MARGIN=$(TOP_SIGNOFF_ECO_REGISTER_MARGIN) SIGNOFF_ECO_ROOM_MARGIN=$(TOP_SIGNOFF_ECO_ROOM_MARGIN) SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) EXTRACT_EXE=$(EXTRACT_EXE) \
 	  EXTRACT_LEFS='$(filter %.lef,$(TOP_VIEW_FILES))' PROJECT_HOME=$(CURDIR) REPORTS_DIR=$(TOP_BUILD) FLOW_SCRIPTS=flow/scripts \
 	  PORT_LIBS_SS='$(call cell_libs,SS)' PORT_LIBS_FF='$(call cell_libs,FF)' \
 	  PORT_VIEWS_SS='$(TOP_VIEWS)/encap_lane_slow.lib $(TOP_VIEWS)/tunnel_table_slow.lib' \

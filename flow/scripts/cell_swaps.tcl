@@ -11,16 +11,19 @@ proc output_slack {inst side} {
   return $worst
 }
 
-# swap_round PATTERN SETUP HOLD REGISTERS swaps the cells of PATTERN whose
-# outputs have less than SETUP of setup slack to their LVT twins, where the
-# cells keep HOLD of hold slack, and returns the counts of cells found,
-# swapped and kept. Registers take part where REGISTERS is 1, and are judged
-# at their inputs too, whose hold their twins change.
-proc swap_round {pattern setup_margin margin {registers 0}} {
+# swap_round PATTERN SETUP HOLD REGISTERS FROM TO swaps the cells of PATTERN
+# whose outputs have less than SETUP of setup slack to their twins of the
+# faster threshold voltage (names ending in TO for FROM), where the cells
+# keep HOLD of hold slack, and returns the counts of cells found, swapped and
+# kept. Registers take part where REGISTERS is 1, and are judged at their
+# inputs too, whose hold their twins change. With DATA 1, hold cells and
+# cells that drive a clock net keep their masters.
+proc swap_round {pattern setup_margin margin {registers 0} {from_vt _R} {to_vt _L} {data 0}} {
   set candidates {}
   foreach inst [get_cells -quiet -filter "ref_name =~ $pattern" *] {
     if {[regexp {^(ICG|DHL|DLL|TIE|FILL|DECAP|TAP)} [get_property $inst ref_name]]} continue
     if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]] && !$registers} continue
+    if {$data && ([string match HB* [get_property $inst ref_name]] || [drives_clock $inst])} continue
     set setup [output_slack $inst slack_max]
     if {$setup ne "" && $setup < $setup_margin} {
       lappend candidates [list $setup $inst]
@@ -35,7 +38,7 @@ proc swap_round {pattern setup_margin margin {registers 0}} {
     set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
     if {[$db_inst isDoNotTouch]} continue
     set from [$db_inst getMaster]
-    set to [[ord::get_db] findMaster [regsub {_R$} [$from getName] _L]]
+    set to [[ord::get_db] findMaster [regsub "${from_vt}\$" [$from getName] $to_vt]]
     if {$to eq "NULL"} continue
     $db_inst swapMaster $to
     set hold [output_slack $inst slack_min]
@@ -55,6 +58,17 @@ proc swap_round {pattern setup_margin margin {registers 0}} {
     incr swapped
   }
   return [list [llength $candidates] $swapped $kept]
+}
+
+# drives_clock INST is 1 where an output of the cell drives a clock net.
+proc drives_clock {inst} {
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # fast_delay INST gives the cell's least delay at FF, or "" where untimed.

@@ -105,11 +105,15 @@ proc bounding_register {side scenes bounds} {
   list $best $best_short $best_cost
 }
 
-# read_sdc_bounded BOUNDS reads the SDC with every port delay counted from a
-# bounding register of its own: input minimum delays bind at both corners,
-# input maximum and output maximum delays at SS, output minimum delays at FF.
-proc read_sdc_bounded {bounds} {
-  global port_bound
+# read_sdc_bounded BOUNDS EASE reads the SDC with every port delay counted
+# from a bounding register of its own: input minimum delays bind at both
+# corners, input maximum and output maximum delays at SS, output minimum
+# delays at FF. Maximum delays are EASE (ps) shorter, so that a setup margin
+# that paths between registers are repaired to binds the ports by that much
+# less.
+proc read_sdc_bounded {bounds {ease 0}} {
+  global port_bound port_ease
+  set port_ease $ease
   foreach {need side scenes} {input_min early {slow fast} output_max early slow input_max late slow output_min late fast} {
     lassign [bounding_register $side $scenes $bounds] pin short excess
     set port_bound($need) [list $pin $short]
@@ -131,9 +135,9 @@ proc read_sdc_bounded {bounds} {
 }
 
 # A delay with a reference pin takes the bounding register of its kind, and
-# moves by that register's shortfall.
+# moves by that register's shortfall and, for a maximum delay, by the ease.
 proc port_bounded_delay {direction words} {
-  global port_bound
+  global port_bound port_ease
   set at [lsearch -exact $words -reference_pin]
   if {$at >= 0} {
     set minimum [expr {[lsearch -exact $words -min] >= 0}]
@@ -141,12 +145,13 @@ proc port_bounded_delay {direction words} {
     lassign $port_bound($need) pin short
     set words [lreplace $words [expr {$at + 1}] [expr {$at + 1}] $pin]
     set sign [expr {$need in {input_min output_min} ? -1 : 1}]
+    set eased [expr {$minimum ? 0 : $port_ease}]
     for {set index 0} {$index < [llength $words]} {incr index} {
       set word [lindex $words $index]
       if {$word in {-clock -reference_pin}} {
         incr index
       } elseif {[string is double -strict $word]} {
-        set words [lreplace $words $index $index [expr {$word + $sign * $short}]]
+        set words [lreplace $words $index $index [expr {$word + $sign * $short - $eased}]]
         break
       }
     }
