@@ -14,6 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(LEVEL_HOLD_DONT_USE)]
 set margin $::env(SIGNOFF_ECO_MARGIN)
 set setup_margin $::env(SIGNOFF_ECO_SETUP_MARGIN)
+set register_margin $::env(SIGNOFF_ECO_REGISTER_MARGIN)
 source $::env(FLOW_SCRIPTS)/cell_swaps.tcl
 source $::env(FLOW_SCRIPTS)/port_bounds.tcl
 set def [file join $::env(REPORTS_DIR) signoff_eco.def]
@@ -21,6 +22,7 @@ set spef [file join $::env(REPORTS_DIR) signoff_eco.spef]
 set ::env(EXTRACT_DEF) $def
 set ::env(EXTRACT_SPEF) $spef
 set netlist [file join $::env(REPORTS_DIR) signoff_eco.v]
+set router_spef [file join $::env(REPORTS_DIR) signoff_eco_router.spef]
 
 # read_signoff_parasitics READING extracts the database as it stands, times
 # it, and gives the lesser of its setup and hold slack (ps), setup taken
@@ -97,6 +99,89 @@ for {set round 1} {$round <= $::env(SIGNOFF_ECO_ROUNDS) && $best < $margin} {inc
   set best $reached
   set plan 0
   file copy -force $drc [file join $::env(REPORTS_DIR) eco_drc.rpt]
+}
+
+# PATHS BETWEEN REGISTERS
+# The final stage writes the hand-off SPEF and the timing model from the
+# router's extraction, which has no cut resistance. It reads the tree's
+# registers up to 19 ps earlier than sign-off's extraction, against the
+# egress units' registers, whose clock runs mostly through cells: on top-182
+# the byte counters' paths out of those units read 21 ps worse there
+# (-19.3 ps against +2.0 ps), and the scan paths into them up to 18 ps
+# tighter on hold. Only threshold voltages change in this last round, so
+# the wires, and with them both extractions, stay as they are.
+#
+# Setup: cells on paths short of REGISTER_MARGIN take their faster twin
+# (RVT to LVT, then LVT to SLVT) where hold keeps its margin, with the ports'
+# maximum delays eased so that the ports keep aiming at the setup margin.
+# Hold: an LVT hold cell between registers whose paths the router's
+# extraction reads below the hold margin takes its RVT twin where sign-off's
+# setup, less what the swap costs, keeps REGISTER_MARGIN.
+proc on_port_path {inst} {
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  set path [lindex [find_timing_paths -through $pin -path_delay min -slack_max 1e6] 0]
+  if {$path eq ""} {
+    return 1
+  }
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[llength [get_ports -quiet [get_full_name $end]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc router_hold_swaps {} {
+  global spef router_spef
+  set own {}
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*_ASAP7_75t_L" hold*] {
+    dict set own [get_full_name $inst] [output_slack $inst slack_max]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $router_spef
+  read_spef -corner slow $router_spef
+  read_spef -corner fast $router_spef
+  set found 0
+  set swapped 0
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*_ASAP7_75t_L" hold*] {
+    set hold [output_slack $inst slack_min]
+    if {![string is double -strict $hold] || $hold >= $::margin || [on_port_path $inst]} continue
+    incr found
+    set setup [output_slack $inst slack_max]
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    set from [$db_inst getMaster]
+    set to [[ord::get_db] findMaster [regsub {_L$} [$from getName] _R]]
+    if {$to eq "NULL"} continue
+    $db_inst swapMaster $to
+    set cost [expr {$setup - [output_slack $inst slack_max]}]
+    if {[output_slack $inst slack_min] <= $hold || [dict get $own [get_full_name $inst]] - $cost < $::register_margin} {
+      $db_inst swapMaster $from
+      continue
+    }
+    incr swapped
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  file delete $router_spef
+  list $found $swapped
+}
+
+begin_trial
+read_sdc_bounded $port_bounds [expr {$register_margin - $setup_margin}]
+set_propagated_clock [all_clocks]
+lassign [swap_round *_ASAP7_75t_R $register_margin $margin 1 _R _L 1] found swapped
+lassign [swap_round *_ASAP7_75t_L $register_margin $margin 1 _L _SL 1] found_fast swapped_fast
+utl::info FLW 962 "Paths between registers: $swapped of $found RVT cells take the LVT twin, $swapped_fast of $found_fast LVT cells the SLVT twin."
+lassign [router_hold_swaps] found swapped
+utl::info FLW 963 "Paths between registers: $swapped of $found LVT hold cells below the hold margin on the router's extraction take the RVT twin."
+set reached [read_signoff_parasitics [incr reading]]
+if {$reached < $best} {
+  end_trial -undo
+  utl::info FLW 956 "Round of threshold voltages taken back."
+  read_signoff_parasitics [incr reading]
+} else {
+  end_trial -keep
 }
 file delete $def $spef $netlist
 
