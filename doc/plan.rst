@@ -999,6 +999,16 @@ Flow
   -4.7 ps at SS on 3 inputs to +0.9 and +1.8 ps, flat setup at SS on the
   top's ends from -6.8 to -0.1 ps, and the hold cells to 12.59% (Top: port
   references in the last repair stage).
+* 45dd1da and 9a4f36a. The last repair stage ends with a round that changes
+  threshold voltages only. Paths between registers take faster twins up to
+  6 ps of setup, and hold cells between registers that the router's
+  extraction reads below 2 ps take their RVT twins, because that extraction
+  puts the tree's registers up to 19 ps earlier against the egress units'
+  registers than sign-off's does, and the hand-off views are written from
+  it. The flow's final report at the top went from setup -19.3 ps and hold
+  -4.8 ps to -13.3 and +2.0 ps, the hand-off model's minimum period at SS
+  from 758.2 to 752.3 ps, and flat setup at SS on the top's ends from -0.1
+  to +1.0 ps (Top: paths between registers in the last repair stage).
 
 Figures put right
 ~~~~~~~~~~~~~~~~~

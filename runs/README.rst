@@ -302,6 +302,11 @@ lane-34     encap_lane    whole run   +3.5    0       +7.2     --        ok   12
 table-32    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
 top-182     top           final       -19.3   -283    -4.8     --        0    9,918   68,543
 top-182     top           whole run   +0.9    0       +1.3     --        ok   9,918   68,543
+top-184     top           final       -21.5   -313    -1.0     --        --   10,010  69,532
+top-185     top           final       -21.5   -315    -1.0     --        --   10,019  69,703
+top-186     top           final       -21.5   -313    -1.0     --        --   10,008  69,517
+top-188     top           final       -13.3   -112    +2.0     --        0    9,918   68,543
+top-188     top           sign-off    +2.0    0       +1.3     --        --   9,918   68,543
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -472,6 +477,17 @@ Records
 * ci-27 is the CI dry run of commit 7b544dd (the last repair stage's stamp
   on the partitions' layouts) on a clean clone with an empty home: exit 0
   in 1,602 s, the same final DEF as ci-26.
+* ``top_register_round.rst``: the paths between the egress units'
+  registers and the tree, which the router's extraction reads up to 21 ps
+  worse than sign-off's, and a last round of threshold voltages in the last
+  repair stage (top-183 to top-188, from top-182's routed repair; top-183
+  has no final row, as its final report was not kept, and top-187 ran that
+  round alone on top-182's database). Top-188 is the worktree build of
+  commit 9a4f36a.
+* ci-28 is the CI dry run of commit 99dea9c on a clean clone with an empty
+  home, beside signoff-5 on the same machine: exit 0 in 2,209 s; its routed
+  top has the same final DEF as top-188 and top-189, and the gate and every
+  own check pass or hold only listed items.
 * ``top_ir.rst``: the top's drop with the partitions' currents, the M9
   straps split at the keep-out and halved in pitch (top-60 and top-61 in a
   build of their own).
