@@ -12,9 +12,9 @@ listed under Hand-off views below.
 
 Figures below name the run that measured them. The clock figures come from
 the clock notes (Clock arrival and cross-partition hold) on the routed top of
-run top-179 (commit d497306), with the partitions of lane-33 and table-31.
-The power figures come from the whole sign-off runs of ``make signoff`` on
-commit 002a88e (signoff-4), whose layouts are those of top-179.
+run top-189 (commit 99dea9c), with the partitions of lane-35 and table-33.
+The power and hand-off figures come from the whole sign-off runs of ``make
+signoff`` on the same commit (signoff-5).
 
 Streams
 -------
@@ -44,7 +44,7 @@ An H-tree in the top carries the clock to five taps, one on each partition's
 clock pin, and each partition builds its own tree below its tap. The top's
 own registers hang on roots beside the lanes' drops, and those that take the
 block's inputs stand ahead of the rest at FF. Arrivals from the pin, run
-top-179:
+top-189:
 
 =======================================  ========  ========  ========
 arrival from ``clk`` (ps)                SS        TT        FF
@@ -57,7 +57,7 @@ partitions' registers, mean              542.1 to  437.0 to  383.5 to
                                          560.3     444.9     388.9
 =======================================  ========  ========  ========
 
-The insertion limit is 650 ps at SS, which top-179 meets with 23.9 ps to
+The insertion limit is 650 ps at SS, which top-189 meets with 23.9 ps to
 spare at lane 0's registers. The means are those of flat timing, each
 register taken midway between its early and late arrival.
 
@@ -208,7 +208,7 @@ outside the block's share.
 The static drop limit is 3% per rail, shared between the levels because their
 drops add: 1.0% inside each partition and 2.0% in the top. Power and current
 per rail at TT, 0.7 V, with the workload's activity, come from the whole
-sign-off runs of signoff-4 (lane-34, table-32 and top-182, commit 002a88e).
+sign-off runs of signoff-5 (lane-35, table-33 and top-189, commit 99dea9c).
 The top's run counts the whole block, so its own cells are its figure less
 the partitions'.
 
@@ -289,12 +289,12 @@ that face the block must be clocked at this arrival, within the window below.
 A neighbour clocked late takes the difference from the block's input setup
 and output hold slack, and one clocked early from its input hold and output
 setup slack. The window is the least of those slacks in flat timing under the
-hand-off constraints of ``func``. Figures of handoff-7 (top-179):
+hand-off constraints of ``func``. Figures of signoff-5 (top-189):
 
 ======  ==============================  ============  =============
 corner  arrival after the edge at clk   may be late   may be early
 ======  ==============================  ============  =============
-SS      546.4 ps                        59.8 ps       35.0 ps
+SS      546.4 ps                        60.5 ps       35.0 ps
 TT      439.4 ps                        40.1 ps       43.9 ps
 FF      382.8 ps                        26.3 ps       36.6 ps
 ======  ==============================  ============  =============
@@ -318,12 +318,11 @@ its minimum period at FF was 426.8 ps against 444.8 ps in flat timing.
 * ``scan_in`` has no arcs and ``scan_en`` is held low, as in ``func``. The
   model keeps arcs to ``scan_out``, which the SDC takes as false paths. Shift
   timing is to be run on the netlists and SPEF with the ``shift`` SDC.
-* The minimum period is 758.2 ps at SS, 555.4 ps at TT and 542.6 ps at FF
-  (handoff-7, on top-179; handoff-6 on top-168 read 757.3, 553.1 and
-  542.6 ps). The model is written from the router's own extraction, on which
-  the top misses setup by 19.3 ps, where sign-off's extraction passes it
-  (Capstan-ENCAP plan, Clock). Handoff-4 on top-101 read 740.5, 548.9 and
-  475.0 ps.
+* The minimum period is 752.3 ps at SS, 553.1 ps at TT and 542.6 ps at FF
+  (signoff-5, on top-189). The model is written from the router's own
+  extraction, on which the top misses setup by 13.3 ps on a byte counter
+  of the egress path, where sign-off's extraction passes it
+  (Capstan-ENCAP plan, Clock).
 
 Checks
 ~~~~~~
@@ -348,9 +347,9 @@ check                           what is compared                               t
                                 at SS, TT and FF, within 5 ps                  periods
 ==============================  =============================================  =========================
 
-Handoff-6, ``make handoff`` on top-168 (commit b326083), and handoff-7 on
-top-179 (commit d497306) pass the same checks: every port of the model
-within 5 ps of flat timing at every corner, and periods within 1.2 ps.
+The hand-off views of signoff-5, on top-189 (commit 99dea9c), pass the same
+checks: every port of the model within 5 ps of flat timing at every corner,
+and periods within 1.2 ps.
 
 The 5 ps tolerance allows for the model's one table a port, which cannot
 follow the wire behind a pin as flat timing does. ``make handoff-faults``

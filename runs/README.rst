@@ -307,6 +307,10 @@ top-185     top           final       -21.5   -315    -1.0     --        --   10
 top-186     top           final       -21.5   -313    -1.0     --        --   10,008  69,517
 top-188     top           final       -13.3   -112    +2.0     --        0    9,918   68,543
 top-188     top           sign-off    +2.0    0       +1.3     --        --   9,918   68,543
+lane-35     encap_lane    whole run   +3.5    0       +7.2     --        ok   12,369  69,876
+table-33    tunnel_table  whole run   +4.6    0       +8.1     --        ok   1,415   10,543
+top-189     top           final       -13.3   -112    +2.0     --        0    9,918   68,543
+top-189     top           whole run   +2.0    0       +1.3     --        ok   9,918   68,543
 ==========  ============  ==========  ======  ======  =======  ========  ===  ======  ======
 
 Records
@@ -466,6 +470,10 @@ Records
 * ci-25 is the CI dry run of commit 356af39 on a clean clone with an empty
   home: exit 0 in 1,772 s; its routed top equals top-179 (the same final
   DEF), and the gate and every own check pass or hold only listed items.
+* ``make_signoff.rst`` holds signoff-5, ``make signoff`` on a fresh clone
+  of commit 99dea9c (lane-35, table-33 and top-189, equal to lane-34,
+  table-32 and top-188): exit 0 in 9,206 s, SIGNOFF PASS at every level, and
+  every own check passes but targets-top, which fails on its listed item.
 * ``make_signoff.rst`` holds signoff-4, ``make signoff`` on a fresh clone
   of commit 002a88e (lane-34, table-32 and top-182, equal to lane-33,
   table-31 and top-179): exit 0 in 6,903 s, SIGNOFF PASS at every level,

@@ -6,6 +6,76 @@ an empty home directory. It builds every level from synthesis to GDS, runs
 the sign-off command whole on each level in turn, then the project's own
 checks, each compared with ``signoff/pending`` as CI compares them.
 
+Signoff-5
+---------
+
+Run signoff-5 is ``make signoff THREADS=12 SIGNOFF_JOBS=12`` on commit
+99dea9c, in a clone under ``/var/cache``. It took 9,206 s (2 h 33 min) and
+exited with 0. The CI dry run ci-28 and the clock notes of top-189 shared
+the machine from its 12th to its 60th minute, which slowed the build and the
+lane's run. Its layouts lane-35, table-33 and top-189 equal
+lane-34, table-32 and top-188 (the same final DEFs), and
+``runs/signoff.csv`` holds its figures::
+
+    SIGNOFF PASS encap_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tunnel_table: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS capstan_encap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  levels       2 of 2 items passed, 0 s
+    slack hold/func/FF 0.002008 ns (at least 0), g_egress[3].u_egress_count.transfer_taken$_DFF_P_/QN to g_egress[3].u_egress_count.partial[1][4]$_DFF_P_/D
+
+In a clone outside the project's folder the command finds no lock to
+compare with, so ``lock`` was not applicable there. Run in the checkout at
+commit 3c62e91 (``signoff run signoff/LEVEL.toml --only lock``), it passes
+at all three levels, 2 of 2 items each.
+
+=======================  ========
+step                     time (s)
+=======================  ========
+build, every level       1,936
+encap_lane sign-off      1,742
+tunnel_table sign-off    246
+capstan_encap sign-off   4,840
+own checks               442
+=======================  ========
+
+===================  ============  ============  ==============
+figure               encap_lane    tunnel_table  capstan_encap
+===================  ============  ============  ==============
+setup at SS          +3.5 ps       +4.6 ps       +2.0 ps
+hold, worst corner   +7.2 ps (FF)  +8.1 ps (FF)  +1.3 ps (TT)
+drop, worse rail     0.39%         0.63%         1.19%
+power (TT, bench)    95.8 mW       165.4 mW      599.8 mW
+cell area            12,369 um2    1,415 um2     9,918 um2
+===================  ============  ============  ==============
+
+The top's mutants passed with the two survivors of ``mutants_coverage.rst``
+(the replica reset and the merge shifter's flush term). Its drc ran on 486
+of the die's 2,430 windows, as the command samples them, and took 4,839 s
+of the top's run (the other checks ended by 3,570 s). The top's hold at FF
+moved from +2.3 to +2.0 ps onto a byte counter's path, whose cells took
+SLVT twins in the last repair stage, and setup at SS from +0.9 to +2.0 ps.
+
+One own check fails, on its listed item and figure, so the design is not
+signed off:
+
+===========================  ============  =====================================
+own check                    result        figures
+===========================  ============  =====================================
+floorplan-check              pass          40 items
+four-state                   pass
+equiv-lane, -table, -top     pass
+scan-shift-lane, -table,     pass          93, 6 and 438 chains
+-top
+targets-lane, -table         pass          hold cells 3.68% and 6.17%
+targets-top                  fail, listed  hold cells 12.59% against 7%
+flat-timing                  pass          setup at SS +1.0 ps; hold +1.8 ps
+                                           at SS, +0.9 ps at FF
+clock-report                 pass          tap spread 6.5 ps, insertion 626.1
+                                           ps, skew 54.1 ps
+handoff                      pass          36 items; the model's minimum
+                                           period 752.3 ps at SS
+===========================  ============  =====================================
+
 Signoff-4
 ---------
 

@@ -9,8 +9,8 @@ capstan_encap,excepted_endpoints,876
 capstan_encap,exceptions,4
 capstan_encap,hold_slack_ns,0.001253
 capstan_encap,period_ns,0.74
-capstan_encap,power_mw,599.836
-capstan_encap,setup_slack_ns,0.000929
+capstan_encap,power_mw,599.84
+capstan_encap,setup_slack_ns,0.001964
 capstan_encap,synth_cells,36214
 capstan_encap,timed_endpoints,70232
 capstan_encap,wire_length_um,945080
